@@ -871,6 +871,99 @@ module yacuiba_bicm_tb;
     end
   end
 
+  // Shift group checker
+  // With scan_en high each group is clocked on one edge in four, so an output that a flop drives
+  // changes only on the edges of that flop's group. Chains 4g to 4g+3 belong to group g and the
+  // APB side to group 3. The other outputs take the group of their first change in shift and
+  // must keep it. The phase model holds after a reset taken in scan mode, where rst_n clears
+  // the phase counter and the first edge after rst_n rises clocks group 0.
+  localparam int WATCHED = 9;
+  bit stagger_checks_on = 0;
+  int stagger_phase = 0;
+  int stagger_group = -1;
+  bit stagger_shift_edge = 0;
+  int watched_group [WATCHED];
+  longint watched_changes [WATCHED];
+  logic [63:0] watched_last [WATCHED];
+
+  // Collect each watched set of outputs
+  function automatic logic [63:0] watched_outputs(input int index);
+    case (index)
+      0: return 64'(scan_out[3:0]);
+      1: return 64'(scan_out[7:4]);
+      2: return 64'(scan_out[11:8]);
+      3: return 64'(scan_out[15:12]);
+      4: return 64'({apb_prdata, apb_pready, apb_pslverr});
+      5: return 64'(enc_tready);
+      6: return 64'({fb_i[11:0], fb_q[11:0]});
+      7: return 64'({fb_i[23:12], fb_q[23:12]});
+      default: return 64'({fb_avail, fb_valid, fb_sob, fb_eob, fb_channel});
+    endcase
+  endfunction
+
+  // Name each watched set
+  function automatic string watched_name(input int index);
+    case (index)
+      0, 1, 2, 3: return $sformatf("scan_out[%0d:%0d]", 4 * index + 3, 4 * index);
+      4: return "the APB outputs";
+      5: return "enc_tready";
+      6: return "lane 0 of fb_i and fb_q";
+      7: return "lane 1 of fb_i and fb_q";
+      default: return "fb_avail and the fb_ flags";
+    endcase
+  endfunction
+
+  // Give each set its group from the specification, or none yet
+  function automatic void clear_watched();
+    for (int index = 0; index < WATCHED; index++) begin
+      watched_group[index] = (index < 4) ? index : ((index == 4) ? 3 : -1);
+      watched_changes[index] = 0;
+    end
+  endfunction
+
+  // Report a group clock fault and stop
+  function automatic void stagger_fault(input string message);
+    if (bench_over) begin
+      return;
+    end
+    error_count++;
+    $display("ERROR at %t (cycle %0d): %s", $realtime, cycle, message);
+    $display("BENCH FAIL");
+    bench_over = 1;
+    $error("%s", message);
+  endfunction
+
+  // Follow the phase counter
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stagger_phase = 0;
+      stagger_group = -1;
+    end else begin
+      stagger_group = stagger_phase;
+      stagger_shift_edge = scan_en === 1'b1;
+      stagger_phase = (stagger_phase + 1) % 4;
+    end
+  end
+
+  // Check the sets that changed on the last edge
+  always @(negedge clk) begin
+    for (int index = 0; index < WATCHED; index++) begin
+      logic [63:0] outputs;
+      outputs = watched_outputs(index);
+      if (stagger_checks_on && !bench_over && rst_n && stagger_group >= 0 && outputs !== watched_last[index]) begin
+        watched_changes[index]++;
+        if (stagger_shift_edge && watched_group[index] < 0) begin
+          watched_group[index] = stagger_group;
+          $display("shift: %s first changed on an edge of group %0d", watched_name(index), stagger_group);
+        end else if (stagger_shift_edge && watched_group[index] != stagger_group) begin
+          stagger_fault($sformatf("shift: %s of group %0d changed on an edge that clocks group %0d", watched_name(index),
+                                  watched_group[index], stagger_group));
+        end
+      end
+      watched_last[index] = outputs;
+    end
+  end
+
   // Start a loaded case on the stream with the given request pattern
   task automatic start_case(input int mode);
     reset_scoreboard();
@@ -1568,33 +1661,159 @@ module yacuiba_bicm_tb;
     presetn = 1;
   endtask
 
-  // Scan shift with random fill, then function at speed
-  task automatic run_shift();
-    longint start_cycle;
-    clk_half_ns = 10.0;
-    arm_watchdog(20000);
-
-    // Reset at the tester clock so that no state is left from power-up
-    rst_n = 1;
-    presetn = 1;
-    #1;
+  // Reset in scan mode, where rst_n clears both domains and the phase counter directly
+  task automatic scan_reset();
+    @(negedge clk);
+    scan_mode = 1;
+    scan_en = 0;
     rst_n = 0;
     presetn = 0;
     #(RESET_NS);
+    @(negedge clk);
     rst_n = 1;
     presetn = 1;
-    repeat (4) @(negedge clk);
-    scan_mode = 1;
+    $display("scan mode reset released at %t", $realtime);
+  endtask
+
+  // APB transfer on the tester clock that counts its clk edges
+  // The setup phase starts just before an edge that clocks the APB side, and the count ends
+  // with the edge that raises apb_pready. The APB side first gets one edge with psel low,
+  // because a setup phase on the edge that drops pready costs it one more edge.
+  task automatic apb_test_edges(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                output int edges, output logic [31:0] rdata);
+    for (int idle = 0; idle < 2; idle++) begin
+      @(negedge clk);
+      while (scan_en && stagger_phase != 3) begin
+        @(negedge clk);
+      end
+    end
+    apb_paddr = address;
+    apb_pwrite = write;
+    apb_pwdata = write ? wdata : 32'h0;
+    apb_psel = 1;
+    apb_penable = 0;
+    edges = 1;
+    @(negedge clk);
+    apb_penable = 1;
+    while (apb_pready !== 1'b1 && edges < 400) begin
+      @(negedge clk);
+      edges++;
+    end
+    rdata = apb_prdata;
+    if (apb_pready !== 1'b1) begin
+      stagger_fault($sformatf("scan mode: APB transfer to 0x%03h got no apb_pready in 400 clk cycles", address));
+    end else if (apb_pslverr !== 1'b0) begin
+      stagger_fault($sformatf("scan mode: APB transfer to 0x%03h ended with apb_pslverr", address));
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  // Wait for enc_tready to take a value in shift
+  task automatic wait_shift_tready(input logic value);
+    int waits;
+    waits = 0;
+    while (enc_tready !== value && waits < 64) begin
+      @(negedge clk);
+      waits++;
+    end
+    if (enc_tready !== value) begin
+      stagger_fault($sformatf("shift: enc_tready did not go to %b within 64 clk cycles of the CTRL write", value));
+    end
+    $display("shift: enc_tready went to %b after %0d clk cycles", value, waits);
+  endtask
+
+  // Check the group clocks in shift through the ports
+  // Without stitched chains the flops keep their function in shift, so the APB side and the
+  // core registers, which are all in group 3, must run exactly four times slower than in
+  // capture. With chains, random fill reaches every output flop, so every group must change.
+  task automatic check_shift_groups(input int capture_edges, input bit chains);
+    int edges;
+    logic [31:0] rdata;
+    if (chains) begin
+      $display("shift: scan_out toggled, so the chains are stitched");
+      for (int index = 0; index < 4; index++) begin
+        if (watched_changes[index] == 0) begin
+          stagger_fault($sformatf("shift: %s never changed under random fill", watched_name(index)));
+        end
+      end
+      return;
+    end
+    $display("shift: scan_out stayed 0, so the flops keep their function");
+
+    // Read ID and CTRL with one group clocked a phase
+    apb_test_edges(0, REG_ID, 32'h0, edges, rdata);
+    if (edges != 1 || rdata !== ID_VALUE) begin
+      stagger_fault($sformatf("shift: ID took %0d clk edges and read 0x%08h, expected 1 edge and 0x%08h", edges, rdata,
+                              ID_VALUE));
+    end
+    apb_test_edges(0, REG_CTRL, 32'h0, edges, rdata);
+    $display("shift: a CTRL read takes %0d clk edges, %0d in capture", edges, capture_edges);
+    if (edges != 4 * (capture_edges - 1) + 1) begin
+      stagger_fault($sformatf("shift: a CTRL read took %0d clk edges, expected %0d for group 3 clocked every fourth edge",
+                              edges, 4 * (capture_edges - 1) + 1));
+    end
+
+    // Enable the core and see enc_tready follow on group 0 edges
+    apb_test_edges(1, REG_CTRL, 32'h1, edges, rdata);
+    wait_shift_tready(1'b1);
+    apb_test_edges(1, REG_CTRL, 32'h0, edges, rdata);
+    wait_shift_tready(1'b0);
+    if (watched_changes[4] == 0 || watched_changes[5] == 0) begin
+      stagger_fault("shift: the APB outputs or enc_tready never changed");
+    end
+  endtask
+
+  // Scan shift with random fill, then capture and function at speed
+  task automatic run_shift();
+    longint start_cycle;
+    int capture_edges;
+    int edges;
+    logic [31:0] rdata;
+    bit slverr;
+    bit chains;
+    clk_half_ns = 10.0;
+    arm_watchdog(20000);
+    scan_reset();
+    clear_watched();
+    stagger_checks_on = 1;
+
+    // Wait for the core, then time ID and CTRL reads with every group clocked
+    for (int poll = 0; poll < 20; poll++) begin
+      apb_test_transfer(0, REG_APB_STATUS, 32'h0, rdata, slverr);
+      if (rdata === 32'h0) begin
+        break;
+      end
+    end
+    apb_test_edges(0, REG_ID, 32'h0, edges, rdata);
+    if (edges != 1) begin
+      stagger_fault($sformatf("capture: ID took %0d clk edges, expected 1 with every group clocked", edges));
+    end
+    apb_test_edges(0, REG_CTRL, 32'h0, capture_edges, rdata);
+    $display("capture: a CTRL read takes %0d clk edges", capture_edges);
+
+    // Shift with random fill
+    @(negedge clk);
     scan_en = 1;
     repeat (2) @(negedge clk);
+    chains = 0;
     $display("shift with random scan_in at 50 MHz from %t", $realtime);
     $display("FIGURE shift_start_ns %0d", longint'($realtime));
     for (int i = 0; i < 3000; i++) begin
       @(negedge clk);
       scan_random = xorshift(scan_random);
       scan_in = scan_random[15:0];
+      chains = chains || (scan_out !== 16'h0);
     end
     $display("FIGURE shift_end_ns %0d", longint'($realtime));
+    check_shift_groups(capture_edges, chains);
+    for (int index = 0; index < WATCHED; index++) begin
+      $display("shift: %s changed on %0d edges", watched_name(index), watched_changes[index]);
+    end
+    @(negedge clk);
+    scan_en = 0;
+    stagger_checks_on = 0;
     check_capture_apb();
     @(negedge clk);
     scan_mode = 0;
