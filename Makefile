@@ -3,6 +3,7 @@
 include model/model.mk
 include scripts/netlist.mk
 include scripts/clock.mk
+include scripts/views.mk
 
 PYTHON ?= python3
 FLOW_WORK = build/flow
@@ -18,7 +19,7 @@ CONFIG = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --results $(RESULTS)
 
 .PHONY: ci synth floorplan place legalise ci-flow check-floorplan ir-place flow-times \
-  power-sources place-repair grt-place timing-place picture cts route final views signoff
+  power-sources place-repair grt-place timing-place picture cts route final signoff
 
 # Synthesis
 # Each stage reruns only when its stamp of input contents changes, so the flow's own
@@ -118,6 +119,9 @@ final: route
 	@if $(STAMP) check final; then true; else \
 	  $(FLOW) do-final && $(STAMP) record final; fi
 
-views signoff:
-	@echo "$@: not implemented yet, the flow ends at the final database"
-	@exit 1
+# Sign off the final database on both power workloads, each run in its own folder
+SIGNOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/yacuiba_bicm/$(FLOW_VARIANT)
+signoff:
+	status=0; for power in func shift; do \
+	  signoff run signoff/yacuiba_bicm.toml -j 8 -D power=$$power -D results=$(SIGNOFF_RESULTS) \
+	    --out build/signoff/yacuiba_bicm-$$power || status=1; done; exit $$status

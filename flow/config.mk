@@ -57,7 +57,6 @@ export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export BIT_BANK_CHANNEL = 90
 export MACRO_HALO = 10
-export CHANNEL_MOUTH_DEPTH = 30
 export MACRO_PLACE_HALO = 10 10
 
 # Power grid
@@ -75,9 +74,10 @@ export PWR_NETS_VOLTAGES = VDD 1.08
 export GND_NETS_VOLTAGES = VSS 0.0
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/bank_halos.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
-export GROUP_GATE_SPACING = 10
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/fence_legalise.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.2
@@ -85,6 +85,10 @@ export SCAN_CHAINS_PER_GROUP = 4
 export SCAN_GROUPS = 4
 export SCAN_BAND = 20
 export SCAN_SYNC_FIRST_STAGE = *first_stage*
+
+# Legalisation
+# The detailed placer's improvement pass moves cells without regard to the fences.
+export ENABLE_DPO = 0
 
 # Timing repair
 # Placement repair takes every failing endpoint, since the misses left after the RTL's
@@ -95,18 +99,32 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree's leaves, and the root needs buffers
-# every 100 um to reach the group gates from the southwest corner.
+# The kit's fanout limit of 8 binds the tree's leaves. Buffers every 250 um instead of 100
+# took the slow corner's insertion from 3.6 to 4.4 ns down to 3.1 to 3.8 ns, since each
+# group tree spans the core and every level had two or three buffers in series.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/fence_legalise.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The APB test clock is balanced by hand after the tree, with delay stages ahead of its gate
+export APB_CLOCK_GATE = stagger.apb_gate.gate_cell
+export APB_CLOCK_SELECT = scan_mode
+export APB_CLOCK_DELAY_CELL = sg13g2_buf_2
 export FLOW_SDC = $(PROJECT_ROOT)/flow/constraints/flow.sdc
 
 # Global route
 # Decap cells are left out of the fill, since they break Metal1 spacing after routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
-export GRT_ADJUST_METAL2 = 0.65
-export GRT_ADJUST_METAL3 = 0.5
-export GRT_ADJUST_UPPER = 0.15
+# The kit's advice of 0.65, 0.5 and 0.15 speeds detailed routing, but here it left 7,190
+# overflows at placement against 4,261 with 0.3, 0.3 and 0.1, nearly all of them over the
+# cell-bank column, where only the macros' own gaps carry vertical wires.
+export GRT_ADJUST_METAL2 = 0.3
+export GRT_ADJUST_METAL3 = 0.3
+export GRT_ADJUST_UPPER = 0.1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Repair at global route is left to the ECO stage after routing, since the global route's
+# estimate reads about 0.6 ns worse than the tree stage and the extracted design.
+export SKIP_INCREMENTAL_REPAIR = 1

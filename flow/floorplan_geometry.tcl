@@ -1,9 +1,11 @@
 # Bank column geometry
 
 # Return the bank columns' places from the core outline
-# Both columns hold four facing pairs with the same pitch, flush with the north edge.
-# The bit banks set the pitch with their channel, and the shorter cell banks take the
-# height left over as a wider channel for the write queues and lane logic.
+# The bit-bank column holds four facing pairs flush with the north edge, pitched by their
+# channel, and leaves the south strip below. The cell-bank column spans the whole core
+# height with its pairs abutting, so that its channels take all the height that its
+# banks leave. Each of those channels carries two banks' write data, bit masks and read
+# data past the column, and at the bit banks' pitch they overflowed in global routing.
 proc bank_geometry {} {
   set block [ord::get_db_block]
   set database [ord::get_db]
@@ -32,15 +34,18 @@ proc bank_geometry {} {
   if {$first_pair < $core_bottom} {
     utl::error FLW 903 "The core is too short for four bank pairs"
   }
+  set cell_pitch [expr {(($core_top - $core_bottom) / 4 / $row_height) * $row_height}]
   set pairs {}
   for {set pair 0} {$pair < 4} {incr pair} {
     set bottom [expr {$first_pair + $pair * $pair_pitch}]
     set upper_bit [expr {$bottom + $upper_offset}]
-    set upper_cell [expr {$bottom + (($upper_offset + $bit_height - $cell_height) / $row_height) * $row_height}]
+    set cell_bottom [expr {$core_bottom + $pair * $cell_pitch}]
+    set upper_cell [expr {$cell_bottom + (($cell_pitch - $cell_height) / $row_height) * $row_height}]
     lappend pairs [dict create \
       bottom $bottom \
       bit_channel [list [expr {$bottom + $bit_height}] $upper_bit] \
-      cell_channel [list [expr {$bottom + $cell_height}] $upper_cell] \
+      cell_bottom $cell_bottom \
+      cell_channel [list [expr {$cell_bottom + $cell_height}] $upper_cell] \
       bit_upper $upper_bit \
       cell_upper $upper_cell]
   }

@@ -6,7 +6,9 @@ read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 read_liberty $sram_lib/$::env(BIT_BANK)_slow_1p08V_125C.lib
 read_liberty $sram_lib/$::env(CELL_BANK)_slow_1p08V_125C.lib
 read_db $::env(RESULTS_DIR)/$::env(GRT_PLACE_ODB)
-read_sdc $::env(RESULTS_DIR)/3_place.sdc
+# Read the flow's constraints afresh, since the stage's copy was written before the
+# scan flops existed and lacks the exceptions on their scan data pins
+read_sdc [file join [file dirname [info script]] constraints flow.sdc]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Route with the layers and adjustments of the flow's global route

@@ -9,15 +9,23 @@ set dbu [$block getDefUnits]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set core [$block getCoreArea]
 
-# Collect the keep-outs
+# Collect the keep-outs and block them for legalisation
+# Each keep-out is a ring of four blockages around its bank, like the bank's own halo.
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] != "BLOCK"} {
     continue
   }
   set box [$inst getBBox]
-  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set left [expr {[$box xMin] - $halo}]
+  set bottom [expr {[$box yMin] - $halo}]
+  set right [expr {[$box xMax] + $halo}]
+  set top [expr {[$box yMax] + $halo}]
+  lappend keepouts [list $left $bottom $right $top]
+  odb::dbBlockage_create $block $left $bottom $right [$box yMin]
+  odb::dbBlockage_create $block $left [$box yMax] $right $top
+  odb::dbBlockage_create $block $left [$box yMin] [$box xMin] [$box yMax]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] $right [$box yMax]
 }
 
 # Return the number of cells moved out of the keep-outs in one pass

@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] floorplan_geometry.tcl]
 set block [ord::get_db_block]
 set geometry [bank_geometry]
 set dbu [dict get $geometry dbu]
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set mouth [expr {round($::env(CHANNEL_MOUTH_DEPTH) * $dbu)}]
 
 # Place one bank with its lower left corner at a point
 proc place_bank {inst x y orientation} {
@@ -18,14 +16,6 @@ proc place_bank {inst x y orientation} {
   puts [format "Bank %-40s %-3s at %.3f %.3f" [$inst getName] $orientation \
     [expr {double($x) / [[ord::get_db_block] getDefUnits]}] \
     [expr {double($y) / [[ord::get_db_block] getDefUnits]}]]
-}
-
-# Keep cells a halo away from a bank
-proc block_halo {inst halo} {
-  set box [$inst getBBox]
-  odb::dbBlockage_create [ord::get_db_block] \
-    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
 # Find the banks
@@ -51,33 +41,10 @@ foreach {lower upper} $bit_banks {
 set pair 0
 foreach {lower upper} $cell_banks {
   set place [lindex [dict get $geometry pairs] $pair]
-  place_bank $lower [dict get $geometry cell_left] [dict get $place bottom] MX
+  place_bank $lower [dict get $geometry cell_left] [dict get $place cell_bottom] MX
   place_bank $upper [dict get $geometry cell_left] [dict get $place cell_upper] R0
   incr pair
 }
 
-# Keep standard cells off the bank edges
-foreach inst [concat $bit_banks $cell_banks] {
-  block_halo $inst $halo
-}
-
-# Keep the channel mouths for routing
-# The placer otherwise fills the inner mouths, where the channel wiring turns into the
-# centre, and the outer mouths, where the encoder and frame-builder pins enter.
-proc mouth_blockage {left bottom right top} {
-  set blockage [odb::dbBlockage_create [ord::get_db_block] $left $bottom $right $top]
-  $blockage setSoft
-}
-foreach place [dict get $geometry pairs] {
-  lassign [dict get $place bit_channel] channel_bottom channel_top
-  set left [dict get $geometry bit_left]
-  set right [dict get $geometry bit_right]
-  mouth_blockage [expr {$right - $mouth}] $channel_bottom [expr {$right + $halo + $mouth}] $channel_top
-  mouth_blockage $left $channel_bottom [expr {$left + $mouth}] $channel_top
-
-  lassign [dict get $place cell_channel] channel_bottom channel_top
-  set left [dict get $geometry cell_left]
-  set right [dict get $geometry cell_right]
-  mouth_blockage [expr {$left - $halo - $mouth}] $channel_bottom [expr {$left + $mouth}] $channel_top
-  mouth_blockage [expr {$right - $mouth}] $channel_bottom $right $channel_top
-}
+# Fence the channels for their banks' wrappers
+source [file join [file dirname [info script]] channel_fences.tcl]

@@ -4,6 +4,9 @@
 # The stage's copy was written at synthesis, before the scan data pins existed.
 read_sdc $::env(FLOW_SDC)
 
+# Keep the fences through this step's legalisation
+source [file join [file dirname [info script]] fence_legalise.tcl]
+
 # Estimate the wires first, since the flow's step does so only after this script
 estimate_parasitics -placement
 

@@ -149,6 +149,13 @@ def check_floorplan(block):
           f"core {core.dx() / dbu:.1f} x {core.dy() / dbu:.1f} um, {aspect:.3f}:1, long side east-west")
 
 
+def backs_abut(first, second):
+    """Tell whether two banks of a column touch only at their pinless edges."""
+    lower, upper = sorted((first, second), key=lambda inst: inst.getBBox().yMin())
+    return lower.getOrient() == "R0" and upper.getOrient() == "MX" and \
+        lower.getBBox().yMax() <= upper.getBBox().yMin()
+
+
 def check_banks(block, settings):
     """Hold the banks to their columns, orientations, grids and keep-outs."""
     print("Checking the bank placement")
@@ -198,16 +205,22 @@ def check_banks(block, settings):
             if a.xMin() < b.xMax() - 2 * halo and b.xMin() < a.xMax() - 2 * halo and \
                     a.yMin() < b.yMax() + 2 * halo and b.yMin() < a.yMax() + 2 * halo and \
                     a.xMin() < b.xMax() and b.xMin() < a.xMax():
+                if backs_abut(first, second):
+                    continue
                 overlaps += 1
-    check("bank spacing", overlaps == 0, f"{overlaps} pairs closer than two halos")
+    check("bank spacing", overlaps == 0, f"{overlaps} pairs closer than two halos, other than backs that abut")
 
     # Check the keep-outs around every bank
     hard = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
     covered = 0
     for inst in banks:
         box = inst.getBBox()
-        if any(b.xMin() <= box.xMin() - halo and b.yMin() <= box.yMin() - halo and
-               b.xMax() >= box.xMax() + halo and b.yMax() >= box.yMax() + halo for b in hard):
+        ring = [(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMin()),
+                (box.xMin() - halo, box.yMax(), box.xMax() + halo, box.yMax() + halo),
+                (box.xMin() - halo, box.yMin(), box.xMin(), box.yMax()),
+                (box.xMax(), box.yMin(), box.xMax() + halo, box.yMax())]
+        if all(any(b.xMin() <= left and b.yMin() <= bottom and b.xMax() >= right and b.yMax() >= top
+                   for b in hard) for left, bottom, right, top in ring):
             covered += 1
     check("bank keep-outs", covered == len(banks), f"{covered} of {len(banks)} banks inside a {halo / dbu} um keep-out")
 
@@ -231,6 +244,32 @@ def check_intrusions(block, settings):
                 intruders += 1
                 break
     check("cells outside keep-outs", intruders == 0, f"{intruders} cells within a bank's keep-out")
+
+
+def check_fences(block):
+    """Hold each channel fence to its own wrappers' cells."""
+    print("Checking the channel fences")
+    regions = list(block.getRegions())
+    check("fence count", len(regions) == 8, f"{len(regions)} channel fences")
+    for region in regions:
+        boxes = list(region.getBoundaries())
+        members = {inst.getName() for group in region.getGroups() for inst in group.getInsts()}
+        inside = []
+        strays = 0
+        for inst in block.getInsts():
+            if inst.getMaster().getType() != "CORE" or not inst.isPlaced():
+                continue
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) // 2
+            y = (box.yMin() + box.yMax()) // 2
+            within = any(b.xMin() <= x <= b.xMax() and b.yMin() <= y <= b.yMax() for b in boxes)
+            if within and inst.getName() not in members:
+                inside.append(inst.getName())
+            elif not within and inst.getName() in members:
+                strays += 1
+        check(f"fence {region.getName()}", members and not inside and strays == 0,
+              f"{len(members)} members, {strays} outside, {len(inside)} other cells inside"
+              + (f" ({', '.join(inside[:3])})" if inside else ""))
 
 
 def check_pins(block):
@@ -382,6 +421,7 @@ def main():
         check_scan(placed, arguments.results, settings)
         _, legalised = load(arguments.results / "3_5_place_dp.odb")
         check_intrusions(legalised, settings)
+        check_fences(legalised)
 
     if failures:
         print(f"FLOORPLAN CHECK FAIL: {len(failures)} misses: {', '.join(failures)}")
