@@ -54,3 +54,43 @@ for {set pass 1} {$pass <= 16} {incr pass} {
   }
 }
 puts "Fences: $joined cells joined the channel whose wrappers alone they drive"
+
+# Return whether a master has an output pin
+proc master_has_output {master} {
+  foreach term [$master getMTerms] {
+    if {[$term getIoType] == "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Add each cell without outputs that lies in a fence to that fence's group
+# Antenna repair puts a diode beside the pin it protects, and a diode has no output to
+# follow, so one beside a wrapper's pin stays in that wrapper's channel.
+set diodes 0
+foreach region [$block getRegions] {
+  set groups [$region getGroups]
+  if {[llength $groups] == 0} {
+    continue
+  }
+  set group [lindex $groups 0]
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] != "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master getType] != "CORE" || [master_has_output $master]} {
+        continue
+      }
+      set location [$inst getBBox]
+      if {[$location xMin] >= [$box xMin] && [$location xMax] <= [$box xMax] &&
+          [$location yMin] >= [$box yMin] && [$location yMax] <= [$box yMax]} {
+        $group addInst $inst
+        incr diodes
+      }
+    }
+  }
+}
+puts "Fences: $diodes cells without outputs joined the fence they lie in"
