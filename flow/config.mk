@@ -123,7 +123,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
 export GRT_ADJUST_METAL2 = 0.3
 export GRT_ADJUST_METAL3 = 0.3
 export GRT_ADJUST_UPPER = 0.1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Thirty congestion iterations took 74 minutes to leave 149 overflows, five took 7 minutes
+# to leave 534, all in small patches that the detailed router can clear.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 
 # Repair at global route is left to the ECO stage after routing, since the global route's
 # estimate reads about 0.6 ns worse than the tree stage and the extracted design.

@@ -7,8 +7,13 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 
-# Keep the fences through the legalisation after the flow's repair at global routing
-source [file join [file dirname [info script]] fence_legalise.tcl]
+# Open the channel fences to other cells for the rest of the flow
+# Antenna repair legalises its diodes inside the tool, beside the pins they protect, so a
+# diode at a wrapper's pin must be allowed in that wrapper's channel. The wrappers' own
+# cells stay in their fences.
+foreach region [[ord::get_db_block] getRegions] {
+  $region setRegionType INCLUSIVE
+}
 
 # Let the flow's incremental global routes end with congestion too
 # The flow passes GLOBAL_ROUTE_ARGS to its first global route only, so with a few overflows
