@@ -19,7 +19,7 @@ CONFIG = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --results $(RESULTS)
 
 .PHONY: ci synth floorplan place legalise ci-flow check-floorplan ir-place flow-times \
-  power-sources place-repair grt-place timing-place picture cts route final signoff
+  power-sources place-repair grt-place timing-place picture routed-picture cts route final signoff
 
 # Synthesis
 # Each stage reruns only when its stamp of input contents changes, so the flow's own
@@ -93,6 +93,12 @@ picture: place-repair
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture.py --shapes $(CURDIR)/$(FLOW_WORK)/placed_shapes.json \
 	  --output $(CURDIR)/$(FLOW_WORK)/placed.png --width 1200
 
+# Draw the routed layout from the final GDS with the kit's layer colours
+routed-picture:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/routed_picture.py --gds $(RESULTS)/6_final.gds \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --output $(CURDIR)/$(FLOW_WORK)/routed.png --width 1200
+
 # Print each stage's run time
 flow-times:
 	$(FLOW) elapsed
@@ -117,7 +123,7 @@ route: cts
 # Final database, GDS and reports
 final: route
 	@if $(STAMP) check final; then true; else \
-	  $(FLOW) do-final && $(STAMP) record final; fi
+	  $(FLOW) do-final do-gds && $(STAMP) record final; fi
 
 # Sign off the final database on both power workloads, each run in its own folder
 SIGNOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/yacuiba_bicm/$(FLOW_VARIANT)

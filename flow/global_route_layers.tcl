@@ -7,12 +7,20 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 
-# Open the channel fences to other cells for the rest of the flow
-# Antenna repair legalises its diodes inside the tool, beside the pins they protect, so a
-# diode at a wrapper's pin must be allowed in that wrapper's channel. The wrappers' own
-# cells stay in their fences.
-foreach region [[ord::get_db_block] getRegions] {
-  $region setRegionType INCLUSIVE
+# Remove the channel fences for the rest of the flow
+# Antenna repair legalises its diodes inside the tool, beside the pins they protect, and
+# the legaliser keeps a fence's rows for its members whatever the fence's type, so diodes
+# at the wrappers' pins found no place (DPL-0036). The placement is final by now, and the
+# legaliser moves the wrappers' cells no further than the new cells need.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 # Let the flow's incremental global routes end with congestion too

@@ -57,9 +57,9 @@ define views_liberty_corner
 
 endef
 
-.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-liberty
+.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-liberty views-scan
 
-views: views-gds views-lef views-netlist views-spef views-sdc views-liberty
+views: views-gds views-lef views-netlist views-spef views-sdc views-liberty views-scan
 	@echo "Views: complete in $(VIEWS_DIR)"
 
 # Copy the layout
@@ -70,6 +70,15 @@ views-gds:
 	@$(call views_present,$(RESULTS)/6_final.gds)
 	@cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEWS_DESIGN).gds
 	@$(call views_present,$(VIEWS_DIR)/$(VIEWS_DESIGN).gds)
+
+# Copy the scan chain description that the flow wrote at stitching
+views-scan:
+	@echo "Views: scan chains from $(RESULTS)"
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/$(VIEWS_DESIGN)_scan_chains.txt
+	@$(call views_present,$(RESULTS)/scan_chains.txt)
+	@cp $(RESULTS)/scan_chains.txt $(VIEWS_DIR)/$(VIEWS_DESIGN)_scan_chains.txt
+	@$(call views_present,$(VIEWS_DIR)/$(VIEWS_DESIGN)_scan_chains.txt)
 
 # Write the abstract with its supply pins
 views-lef:
