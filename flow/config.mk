@@ -131,11 +131,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 # over 30 minutes rerouting round the remaining overflows after placing 576 diodes.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Detailed routing stops after ten iterations and two rounds of antenna repair, so that a
-# run ends within a working session. Sign-off lists the violations that are left.
-export DETAILED_ROUTE_END_ITERATION = 10
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
-
 # Repair at global route is skipped, since the global route's estimate reads about 0.6 ns
 # worse than the tree stage and the extracted design. Sign-off times the routed design.
 export SKIP_INCREMENTAL_REPAIR = 1
