@@ -53,3 +53,21 @@ standard-cell area without macros.
      - not read
      - not routed
      - 729,220 um2 (55% with macros)
+   * - r05, r05_clock_tree_and_route.rst
+     - bc19283
+     - clock tree, global route stopped (GRT-0116)
+     - not read
+     - not read
+     - not read
+     - 13,697 (ten iterations)
+     - not routed
+     - not read
+   * - r06, r06_first_full_pass.rst
+     - bc19283
+     - GDS after five router iterations, full sign-off
+     - -3.472 ns (sign-off, func)
+     - -1117 ns
+     - -0.179 ns (shift, fast)
+     - 534 (five iterations)
+     - 1,513 rule markers, 1,018 shorts
+     - not read

@@ -76,3 +76,94 @@ minutes and left 534 overflows::
 With the fences gone the repair placed all 576 diodes, but its own rerouting round the
 remaining overflows had not ended after 30 minutes, so antenna repair now waits for the
 detailed route.
+
+Detailed route
+--------------
+
+Two detailed routes started from the same global route database, both on the flow's
+settings. The one left to converge (build/r06d, six threads) went from 42,910 violations after
+its first iteration to 19,477, 17,626, 3,480, and 908 after the ninth, and was still running
+when this pass was recorded. A copy stopped after five iterations (build/r06f, nine threads,
+``DETAILED_ROUTE_END_ITERATION=4`` and no antenna repair on the command line), left 1,706
+violations, and is the database that the rest of this record reads. Its final stage (fill
+without decap cells, final report, GDS merge) took 5 minutes.
+
+.. image:: images/routed_r06.png
+   :width: 600
+
+The picture is the flow's final-report view of the routing with the router's markers, scaled
+down with ImageMagick. The README shows the GDS as drawn by ``make routed-picture``.
+
+The flow's own final report, with the stage's constraints, read a worst setup slack of -2.38 ns
+(TNS -403.93 ns).
+
+Clock tree after routing
+------------------------
+
+``make clock-report`` on 6_final.odb with the hand-off SPEF (nominal RC at every corner)::
+
+    func     slow  FAIL insertion_min=2.516 insertion_mean=3.094 insertion_max=3.518 skew=1.001
+    func     fast  PASS insertion_min=1.257 insertion_mean=1.482 insertion_max=1.740 skew=0.483
+    shift    slow  FAIL insertion_min=2.516 insertion_mean=3.094 insertion_max=3.518 skew=1.001
+    shift    fast  PASS insertion_min=1.257 insertion_mean=1.482 insertion_max=1.740 skew=0.483
+
+Own checks on the final netlist
+-------------------------------
+
+``make scan-sim``, ``make mbist-sim`` and ``make reset-sim`` with ``SIM_ODB=6_final.odb``::
+
+    scan-sim PASS in 41 s
+    mbist-sim: stuck run as expected
+    mbist-sim PASS in 35 s
+    reset-sim: tied (must fail) as expected
+    reset-sim PASS in 25 s
+
+``make views`` wrote every hand-off view from the final database into build/r06f/views.
+
+Sign-off
+--------
+
+``signoff run signoff/yacuiba_bicm.toml -j 8 -D power=func -D results=build/r06f/results/...``
+(build/signoff/r06f-func)::
+
+    PASS lock, design, size, structure, equiv, placement, bench (16 of 16), parasitics,
+         corners, coverage, grid, gatesim (24 of 24), constrained, exceptions, sdc, power,
+         macros, ir, rtl, mutants
+    FAIL crossings    8 of 9 items
+    FAIL antenna      0 of 1 items
+    FAIL electrical   1 of 28 items
+    FAIL slack        52 of 63 items
+    FAIL clocks       15 of 18 items
+    FAIL routing      4 of 15 items
+    FAIL lvs          10 of 11 items
+
+The worst item of each failing check::
+
+    fail setup/func/slow_1p08V_125C: -3.472 ns, writer.bank_wr_mask[16]$_DFFE_PN0P_/Q to
+         bit_bank[5].bank.macro/A_BM[16]; 1611 of 15988 endpoints miss
+    fail recovery/func/slow_1p08V_125C: -1.4041 ns, core_reset.second_stage to
+         registers.mode_table[120]/RESET_B; 264 of 3673 endpoints miss
+    fail hold/shift/fast_1p32V_m40C: -0.17917 ns, registers.apb_prdata[24] to
+         registers.mode_table[541]/SCD; 22 of 13192 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.019684 ns, reader.row_main[71] to
+         reader.bank_rd_en[2]/SCD; 7 of 15168 endpoints miss
+    fail output_hold/shift/fast_1p32V_m40C: -0.016822 ns, 17 of 104 apb_prdata outputs
+    fail slew/func/slow_1p08V_125C: 2058 pins over; worst bit_bank[1].bank.macro/A_BM[16]
+         6.947 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 167 pins over; worst fanout8878/X 826.6 fF
+    fail fanout/func/slow_1p08V_125C: clkbuf_0__33696_/X 16 (at most 8)
+    fail slew/func/typ_1p20V_25C (clocks): 189.78 ps (at most 150) at
+         memory_test.bist[4]/CLK; 18 of 6518 pins over
+    fail antenna nets: 596 nets, worst ratio 427.56 on Metal4 (at most 200)
+    fail routing shorts: 1018; rules: Short Metal3 684, Short Metal2 455, Short Metal4 183,
+         Metal_Spacing Metal2 125, Short Metal5 26, Metal_Spacing Metal4 22, others 18
+    fail lvs shorts: 36
+    fail qualified/*request_addr: scan_out[15] takes registers.request_data
+
+Hold in the scan modes passes at the slow corner everywhere but on the scan links into the
+mode table, and every shift and capture setup passes (+2.24 ns at slow). The static drop at
+the 256-QAM workload passed: 7.13 mV (0.66%) on VDD and 8.32 mV (0.77%) on VSS against 1.6%.
+
+The shift workload ran as its own variant, ``-D power=shift --only power,ir``
+(build/signoff/r06f-shift), once its bench run took the tester's 20 ns period. The first try
+stopped with an error because the run's period was the functional one.
