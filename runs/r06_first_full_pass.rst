@@ -166,4 +166,5 @@ the 256-QAM workload passed: 7.13 mV (0.66%) on VDD and 8.32 mV (0.77%) on VSS a
 
 The shift workload ran as its own variant, ``-D power=shift --only power,ir``
 (build/signoff/r06f-shift), once its bench run took the tester's 20 ns period. The first try
-stopped with an error because the run's period was the functional one.
+stopped with an error because the run's period was the functional one. With the 20 ns period
+it passed: 14.404 mW, and a static drop of 1.29 mV (0.12%) on VDD and 1.31 mV (0.12%) on VSS.

@@ -29,7 +29,7 @@ The block is flat, so the timing of run r06 below is the block's flat timing.
 | Utilisation at floorplan | 53% | 53.8% | r06 |
 | Shift groups balanced | within 5% | -3.8% to +4.0% | r06 |
 | Static IR drop per rail, 256-QAM workload | 1.6% | 0.66% on VDD (7.13 mV), 0.77% on VSS (8.32 mV) | signoff, run r06 |
-| Static IR drop per rail, shift workload | 1.6% | IR_SHIFT_ROW | signoff, run r06 |
+| Static IR drop per rail, shift workload | 1.6% | 0.12% on VDD (1.29 mV) and VSS (1.31 mV) at 14.4 mW | signoff, run r06 |
 | Clock insertion, slow corner | at most 3.0 ns | 2.52 to 3.52 ns | clock report on the extracted design, run r06 |
 | Clock skew, slow and fast corners | at most 0.6 ns | 1.00 ns slow, 0.48 ns fast | clock report on the extracted design, run r06 |
 | Clock slew at register pins, typical | at most 150 ps | 190 ps at 18 of 6518 pins | signoff clocks, run r06 |
