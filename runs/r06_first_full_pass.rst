@@ -82,8 +82,8 @@ Detailed route
 
 Two detailed routes started from the same global route database, both on the flow's
 settings. The one left to converge (build/r06d, six threads) went from 42,910 violations after
-its first iteration to 19,477, 17,626, 3,480, and 908 after the ninth, and was still running
-when this pass was recorded. A copy stopped after five iterations (build/r06f, nine threads,
+its first iteration to 19,477, 17,626, 3,480, 908 after the ninth and 271 after the
+seventeenth, and was still running when this pass was recorded. A copy stopped after five iterations (build/r06f, nine threads,
 ``DETAILED_ROUTE_END_ITERATION=4`` and no antenna repair on the command line), left 1,706
 violations, and is the database that the rest of this record reads. Its final stage (fill
 without decap cells, final report, GDS merge) took 5 minutes.
@@ -168,3 +168,31 @@ The shift workload ran as its own variant, ``-D power=shift --only power,ir``
 (build/signoff/r06f-shift), once its bench run took the tester's 20 ns period. The first try
 stopped with an error because the run's period was the functional one. With the 20 ns period
 it passed: 14.404 mW, and a static drop of 1.29 mV (0.12%) on VDD and 1.31 mV (0.12%) on VSS.
+
+DRC
+---
+
+The deck ran in seven parts. Five had ended, and two were still running after 45 minutes,
+when this pass was recorded, so the run's last line (its verdict) is not on record. Read from
+the finished parts' reports in build/signoff/r06f-func/drc::
+
+    front   0 markers
+    back    4,368 markers: M5.b 4,246, M2.b 90, M4.b 18, M3.b 6, M4.e 6, M3.a 2
+    wells   1,548 markers: NW.b1 1,548
+    extra1, extra2, extra3, extra5   0 markers
+
+The M5.b markers are Metal5 notches 0.20 um wide and 14.6 um long, repeated at the 84.36 um
+pitch of the TopMetal1 straps where they cross the Metal5 straps: a fault of the grid that
+flow/pdn.tcl builds. The NW.b1 markers lie within the outlines of the eight cell banks.
+
+What to do next
+---------------
+
+- Let the detailed route converge (build/r06d had 271 violations after seventeen
+  iterations), then repair antennas, and repair design rules and timing after routing by a
+  scripted ECO on the routed database.
+- Buffer the bit-mask nets that fan out to all eight bit banks, and the reset fan-out to the
+  mode table, before routing.
+- Mend the Metal5 notch in the grid and read the NW.b1 markers against the cell bank's own GDS.
+- End every scan chain on a clk register, and shorten the tree's segments where leaf
+  buffers see over 150 ps of slew.

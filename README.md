@@ -11,8 +11,8 @@ file on its own 50 MHz clock, memory BIST, and full scan in four staggered shift
 ![routed layout, run r06](runs/images/layout_r06.png)
 
 The block is **not signed off**. Run r06 is its first full pass: it is routed to a GDS and has
-a full `signoff` run on record, which fails on routing, LVS, antenna, timing, clock slew and
-one crossing. Every miss is listed in signoff/pending with its figure and cause (see Status).
+a full `signoff` run on record, which fails on routing, DRC, LVS, antennas, electrical limits,
+timing, clock slew and one crossing. Every miss is listed in signoff/pending with its figure and cause (see Status).
 
 The block is flat, so the timing of run r06 below is the block's flat timing.
 
@@ -48,7 +48,7 @@ The block is flat, so the timing of run r06 below is the block's flat timing.
 | Flow | synthesis to GDS: fenced channels, tree with a hand-balanced APB test clock, global and detailed routing, fill without decap cells |
 | Own checks | floorplan and scan targets, scan shift, memory BIST and four-state reset on the final netlist, clock report on the extracted design |
 | Hand-off views | `make views`: GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC per mode, scan chain description |
-| Sign-off | a full run on run r06 (signoff OPEN or FAIL as recorded in runs/r06_first_full_pass.rst) |
+| Sign-off | a full run on run r06's layout; its DRC had two deck parts still running when the pass was recorded, so the run's verdict line is not on record; every failing item is in signoff/pending (runs/r06_first_full_pass.rst) |
 
 ### RTL freeze
 
@@ -64,8 +64,11 @@ and keeps the 16 SRAMs.
 
 - Routing. Run r06's detailed route stopped after five iterations, with the violations
   listed above, most of them shorts to the supply rails on Metal2 and Metal3 round the global
-  route's last overflows. A route left to converge had 455 violations after fourteen
+  route's last overflows. A route left to converge had 271 violations after seventeen
   iterations and was still running when the pass was recorded.
+- DRC. The deck's finished parts report 4,246 Metal5 notches from the grid at every crossing of
+  a Metal5 and a TopMetal1 strap, 122 markers where the router left shorts, and 1,548 well
+  markers within the cell banks' outlines.
 - Antennas. The pass ran no antenna repair after detailed routing, so 596 nets break an antenna rule (worst ratio 427.56 against 200).
 - Timing. After routing, the bit-mask nets from the write logic to all eight bit banks
   reach 6.9 ns of slew at the slow corner and set the worst setup path (-3.47 ns), and the
