@@ -135,8 +135,10 @@ def main():
         "m5_share_pct": 100.0 * m5_width / m5_pitch,
         "m5_width": m5_width,
         "m5_pitch": m5_pitch,
-        "m5_offset": (math.floor(m5_pitch / 4.0 / ROW_HEIGHT) + 0.5) * ROW_HEIGHT - m5_width / 2.0
-        + FOLLOWPIN_WIDTH / 2.0,
+        # The grid builder puts a strap's centre line at the offset, so the offset is the
+        # midpoint between two rails. An offset to the strap's lower edge left the strap
+        # 0.20 um from the Metal5 landing of the rail's via stack below it (M5.b in run r06).
+        "m5_offset": (math.floor(m5_pitch / 4.0 / ROW_HEIGHT) + 0.5) * ROW_HEIGHT,
         "m5_track_share_pct": 100.0 * 2.0 * math.ceil((m5_width + 2.0 * METAL5_SPACING) / METAL5_TRACK) * METAL5_TRACK / m5_pitch,
         "top_drop_mv": top_only * 1000.0,
         "lateral_drop_mv": (total - top_only) * 1000.0,
