@@ -62,6 +62,33 @@ proc flop_group {inst gates} {
   return -1
 }
 
+# Return true for a flop clocked through the APB clock mux, that is by pclk in function
+proc flop_on_test_clock {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      return 0
+    }
+    set driver [net_driver $net]
+    if {$driver == ""} {
+      return 0
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      return 1
+    } elseif {[string match sg13g2_*gcp_* $master]} {
+      set iterm [$gate findITerm CLK]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set iterm [$gate findITerm A]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Return true for a flop that may take part in a chain
 proc scan_flop_master {master_name} {
   foreach pair $::env(SCAN_FLOP_MAP) {

@@ -8,8 +8,9 @@ set chains_per_group $::env(SCAN_CHAINS_PER_GROUP)
 set group_count $::env(SCAN_GROUPS)
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
 
-# Collect the scan flops of each group
+# Collect the scan flops of each group, and the APB registers among them
 set gates [group_gates]
+set ::scan_apb_flops [dict create]
 set members [dict create]
 for {set group 0} {$group < $group_count} {incr group} {
   dict set members $group {}
@@ -21,6 +22,9 @@ foreach inst [$block getInsts] {
   set group [flop_group $inst $gates]
   if {$group < 0} {
     utl::error FLW 911 "Scan flop [$inst getName] hangs under no group gate"
+  }
+  if {[flop_on_test_clock $inst]} {
+    dict set ::scan_apb_flops [$inst getName] 1
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -39,11 +43,15 @@ proc output_net {inst} {
   return $net
 }
 
-# Return a chain whose last flop is no synchroniser's first stage
+# Return a chain whose last flop is no synchroniser's first stage and no APB register
+# A chain's last flop drives its scan_out port in function too, so a first stage there
+# leaves a synchroniser with a second load, and an APB register puts pclk data on a port
+# that the chip reads against clk, which sign-off's crossing check refuses.
 proc safe_chain_end {chain} {
   set last [expr {[llength $chain] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $chain $index] getName]]} {
+    set name [[lindex $chain $index] getName]
+    if {![string match $::env(SCAN_SYNC_FIRST_STAGE) $name] && ![dict exists $::scan_apb_flops $name]} {
       break
     }
   }
