@@ -85,6 +85,7 @@ export SCAN_CHAINS_PER_GROUP = 4
 export SCAN_GROUPS = 4
 export SCAN_BAND = 20
 export SCAN_SYNC_FIRST_STAGE = *first_stage*
+export BANK_FANOUT_BUFFER = sg13g2_buf_4
 
 # Legalisation
 # The detailed placer's improvement pass moves cells without regard to the fences.
@@ -94,6 +95,10 @@ export ENABLE_DPO = 0
 # Placement repair takes every failing endpoint, since the misses left after the RTL's
 # re-timing are few and a partial repair left the worst of them untouched.
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+# Design-rule repair keeps a fifth of each slew and capacitance limit in hand, since the
+# extracted wires of run r06 read up to 2.5 times the placement estimate on the bank nets.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
@@ -130,6 +135,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 # Antennas are repaired after detailed routing only. After global routing the repair spent
 # over 30 minutes rerouting round the remaining overflows after placing 576 diodes.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed route
+# The router's later iterations slowed to 15 to 20 minutes each in run r06 while the count
+# fell from 559 after the tenth to 271 after the sixteenth, so the route stops after the
+# twelfth.
+export DETAILED_ROUTE_END_ITERATION = 12
+# The router's incremental passes after an edit of the routed design stopped with
+# non-orthogonal wires at bank pins (DRT-1010) in a trial on run r06's route, and the
+# stage writes its database only at its end, so antenna repair does not run in it.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Repair at global route is skipped, since the global route's estimate reads about 0.6 ns
 # worse than the tree stage and the extracted design. Sign-off times the routed design.

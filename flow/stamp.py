@@ -32,7 +32,8 @@ STAGES = {
     },
     "place": {
         "scripts": ["flow/bank_halos.tcl", "flow/scan_groups.tcl", "flow/scan_stitch.tcl",
-                    "flow/keepout_clear.tcl", "flow/group_gates.tcl", "flow/place_post.tcl"],
+                    "flow/keepout_clear.tcl", "flow/group_gates.tcl", "flow/place_post.tcl",
+                    "flow/bank_fanout.tcl", "flow/floorplan_geometry.tcl"],
         "sources": [],
         "sections": ["Placement"],
         "upstream": ["floorplan"],
@@ -66,7 +67,7 @@ STAGES = {
         "scripts": ["flow/fastroute.tcl", "flow/global_route_layers.tcl", "flow/fence_legalise.tcl",
                     "flow/fence_members.tcl", "flow/fence_strays.tcl"],
         "sources": [],
-        "sections": ["Global route"],
+        "sections": ["Global route", "Detailed route"],
         "upstream": ["cts"],
         "results": ["5_1_grt.odb", "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
     },
