@@ -4,6 +4,7 @@ include model/model.mk
 include scripts/netlist.mk
 include scripts/clock.mk
 include scripts/views.mk
+include scripts/wells.mk
 
 PYTHON ?= python3
 FLOW_WORK = build/flow
@@ -19,7 +20,8 @@ CONFIG = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --results $(RESULTS)
 
 .PHONY: ci synth floorplan place legalise ci-flow check-floorplan ir-place flow-times \
-  power-sources place-repair grt-place timing-place picture routed-picture cts route final signoff
+  power-sources place-repair grt-place timing-place picture routed-picture cts route final signoff \
+  own-checks own-floorplan own-netlist own-clock own-wells
 
 # Synthesis
 # Each stage reruns only when its stamp of input contents changes, so the flow's own
@@ -125,9 +127,35 @@ final: route
 	@if $(STAMP) check final; then true; else \
 	  $(FLOW) do-final do-gds && $(STAMP) record final; fi
 
-# Sign off the final database on both power workloads, each run in its own folder
-SIGNOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/yacuiba_bicm/$(FLOW_VARIANT)
-signoff:
-	status=0; for power in func shift; do \
-	  signoff run signoff/yacuiba_bicm.toml -j 8 -D power=$$power -D results=$(SIGNOFF_RESULTS) \
-	    --out build/signoff/yacuiba_bicm-$$power || status=1; done; exit $$status
+# Rebuild to GDS, sign off, then run the project's own checks on the final database
+# The sustained 256-QAM workload gets the full run. The shift workload changes only the
+# power and drop figures, so its run takes those two checks alone.
+SIGNOFF_OUT = $(CURDIR)/$(FLOW_WORK)/signoff
+signoff: final
+	status=0; \
+	signoff run signoff/yacuiba_bicm.toml -j 8 -D power=func -D results=$(FLOW_WORK)/results/ihp-sg13g2/yacuiba_bicm/$(FLOW_VARIANT) \
+	  --out $(SIGNOFF_OUT)/yacuiba_bicm-func || status=1; \
+	signoff run signoff/yacuiba_bicm.toml -j 8 -D power=shift -D results=$(FLOW_WORK)/results/ihp-sg13g2/yacuiba_bicm/$(FLOW_VARIANT) \
+	  --only power,ir --out $(SIGNOFF_OUT)/yacuiba_bicm-shift || status=1; \
+	$(MAKE) -k --no-print-directory own-checks FLOW_WORK=$(FLOW_WORK) || status=1; \
+	exit $$status
+
+# The project's own checks on the final database
+# Each check is a target of its own, so that with -k one failure leaves the others to run.
+FINAL_VIEWS = $(CURDIR)/$(FLOW_WORK)/views
+own-checks: own-floorplan own-netlist own-clock own-wells
+
+own-floorplan: final
+	$(MAKE) --no-print-directory check-floorplan FLOW_WORK=$(FLOW_WORK)
+
+own-netlist: final
+	$(MAKE) --no-print-directory scan-sim mbist-sim reset-sim RESULTS=$(RESULTS) SIM_ODB=6_final.odb
+
+own-clock: final
+	$(MAKE) --no-print-directory views-spef RESULTS=$(RESULTS) VIEWS_DIR=$(FINAL_VIEWS)
+	$(MAKE) --no-print-directory clock-report RESULTS=$(RESULTS) CLOCK_ODB=6_final.odb \
+	  SPEF_SLOW=$(FINAL_VIEWS)/yacuiba_bicm_slow.spef SPEF_FAST=$(FINAL_VIEWS)/yacuiba_bicm_fast.spef \
+	  CLOCK_LOGS=$(CURDIR)/$(FLOW_WORK)/clock_final
+
+own-wells: final
+	$(MAKE) --no-print-directory bank-wells RESULTS=$(RESULTS)
