@@ -85,6 +85,7 @@ export SCAN_CHAINS_PER_GROUP = 4
 export SCAN_GROUPS = 4
 export SCAN_BAND = 20
 export SCAN_SYNC_FIRST_STAGE = *first_stage*
+export SCAN_LINK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export BANK_FANOUT_BUFFER = sg13g2_buf_4
 
 # Legalisation
@@ -131,6 +132,9 @@ export GRT_ADJUST_UPPER = 0.1
 # Thirty congestion iterations took 74 minutes to leave 149 overflows, five took 7 minutes
 # to leave 534, all in small patches that the detailed router can clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
+
+# Slew and capacitance are repaired again on the global route's wires
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # Antennas are repaired after detailed routing only. After global routing the repair spent
 # over 30 minutes rerouting round the remaining overflows after placing 576 diodes.

@@ -64,7 +64,7 @@ STAGES = {
         "results": ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
     },
     "route": {
-        "scripts": ["flow/fastroute.tcl", "flow/global_route_layers.tcl", "flow/fence_legalise.tcl",
+        "scripts": ["flow/fastroute.tcl", "flow/global_route_layers.tcl", "flow/grt_repair.tcl", "flow/fence_legalise.tcl",
                     "flow/fence_members.tcl", "flow/fence_strays.tcl"],
         "sources": [],
         "sections": ["Global route", "Detailed route"],
