@@ -101,7 +101,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0.05
+# A hold margin of 0.05 ns left 7 endpoints at -0.02 ns in sign-off's extracted fast corner
+# (run r06), so the flow keeps 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Clock tree

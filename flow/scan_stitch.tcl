@@ -11,6 +11,7 @@ set band [expr {round($::env(SCAN_BAND) * $dbu)}]
 # Collect the scan flops of each group, and the APB registers among them
 set gates [group_gates]
 set ::scan_apb_flops [dict create]
+set ::scan_link_delays 0
 set members [dict create]
 for {set group 0} {$group < $group_count} {incr group} {
   dict set members $group {}
@@ -60,6 +61,25 @@ proc safe_chain_end {chain} {
   }
   set safe [lindex $chain $index]
   return [linsert [lreplace $chain $index $index] end $safe]
+}
+
+# Put a delay cell ahead of a flop's scan input, and return the net that the input takes
+# A link between an APB register and a core register is a crossing in function, so the
+# flow's hold repair never sees it, while shift mode clocks both ends from clk through
+# different branches. Run r06 missed hold on such links by up to 0.18 ns at the fast corner.
+proc scan_link_delay {inst net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_LINK_DELAY_CELL)]
+  set name "[$inst getName]_scan_delay"
+  set delay [odb::dbInst_create $block $master $name]
+  set box [$inst getBBox]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $output
+  incr ::scan_link_delays
+  return $output
 }
 
 # Return a port's net, disconnecting an output port from its tie first
@@ -123,11 +143,17 @@ dict for {group flops} $members {
       set previous [odb::dbNet_create $block scan_in\[$index\]]
       $scan_in connect $previous
     }
+    set previous_apb ""
     foreach inst $chain {
       set scan_data [$inst findITerm SCD]
       $scan_data disconnect
+      set apb [dict exists $::scan_apb_flops [$inst getName]]
+      if {$previous_apb != "" && $apb != $previous_apb} {
+        set previous [scan_link_delay $inst $previous]
+      }
       $scan_data connect $previous
       set previous [output_net $inst]
+      set previous_apb $apb
     }
     [port_net scan_out\[$index\]] connect $previous
 
@@ -137,6 +163,7 @@ dict for {group flops} $members {
   }
 }
 close $report
+puts "Scan: $::scan_link_delays delay cells on links between APB and core registers"
 
 # Report the shift-group balance
 dict for {group flops} $members {

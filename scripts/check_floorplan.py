@@ -55,6 +55,10 @@ def load(path):
     return database, database.getChip().getBlock()
 
 
+# Cells that repeat their input, buffers and the scan links' delay cells
+REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
+
+
 def driver(net):
     """Return the instance terminal that drives a net, or None."""
     if net is None:
@@ -72,7 +76,7 @@ def through_buffers(net):
         if source is None:
             return net
         master = source.getInst().getMaster().getName()
-        if not (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_")):
+        if not master.startswith(REPEATERS + ("sg13g2_inv_",)):
             return net
         net = source.getInst().findITerm("A").getNet()
     return net
@@ -327,7 +331,7 @@ def buffered_nets(net):
     nets = [net]
     for current in nets:
         for iterm in current.getITerms():
-            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(REPEATERS):
                 output = iterm.getInst().findITerm("X").getNet()
                 if output is not None and output not in nets:
                     nets.append(output)
