@@ -130,11 +130,13 @@ final: route
 # Rebuild to GDS, sign off, then run the project's own checks on the final database
 # The sustained 256-QAM workload gets the full run. The shift workload changes only the
 # power and drop figures, so its run takes those two checks alone.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the full run.
 SIGNOFF_OUT = $(CURDIR)/$(FLOW_WORK)/signoff
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
 	signoff run signoff/yacuiba_bicm.toml -j 8 -D power=func -D results=$(FLOW_WORK)/results/ihp-sg13g2/yacuiba_bicm/$(FLOW_VARIANT) \
-	  --out $(SIGNOFF_OUT)/yacuiba_bicm-func || status=1; \
+	  --out $(SIGNOFF_OUT)/yacuiba_bicm-func $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/yacuiba_bicm.toml -j 8 -D power=shift -D results=$(FLOW_WORK)/results/ihp-sg13g2/yacuiba_bicm/$(FLOW_VARIANT) \
 	  --only power,ir --out $(SIGNOFF_OUT)/yacuiba_bicm-shift || status=1; \
 	$(MAKE) -k --no-print-directory own-checks FLOW_WORK=$(FLOW_WORK) || status=1; \

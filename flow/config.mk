@@ -152,6 +152,7 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # stage writes its database only at its end, so antenna repair does not run in it.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Repair at global route is skipped, since the global route's estimate reads about 0.6 ns
-# worse than the tree stage and the extracted design. Sign-off times the routed design.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired at global route too. Run r08 read -0.79 ns there and -1.85 ns on the
+# extracted route, where chains of fanout buffers and small gates drove the banks' long
+# channel nets, so the routed wires cost more than the tree stage's estimate had shown.
+export SKIP_INCREMENTAL_REPAIR = 0
