@@ -71,3 +71,39 @@ standard-cell area without macros.
      - 534 (five iterations)
      - 1,513 rule markers, 1,018 shorts
      - not read
+   * - r07, r07_r08_shared_bank_nets.rst
+     - bc19283
+     - global route after the tree (stopped)
+     - not read
+     - not read
+     - not read
+     - 1,559 (five iterations)
+     - not routed
+     - not read
+   * - r08g, r07_r08_shared_bank_nets.rst
+     - bc19283
+     - GDS after thirteen router iterations, full sign-off
+     - -2.6125 ns (sign-off, func)
+     - -444.9 ns
+     - -0.15829 ns (shift, slow)
+     - 358 (five iterations)
+     - 485 router violations; 19 DRC markers, 7 LVS shorts
+     - 878,640 um2 (sign-off)
+   * - r09, r09_r10_route_repair.rst
+     - bc19283
+     - GDS after thirteen router iterations, full sign-off
+     - -1.7354 ns (sign-off, func)
+     - -496.4 ns
+     - -0.123 ns (func and shift)
+     - 360 (five iterations)
+     - 498 router violations; 13 DRC markers, 3 LVS shorts
+     - not read
+   * - r10, r09_r10_route_repair.rst
+     - bc19283
+     - repair at global route, GDS after thirteen router iterations, full sign-off on record
+     - -1.7656 ns (sign-off, func)
+     - -230.6 ns
+     - -0.02528 ns (shift, fast)
+     - 360 (five iterations)
+     - 534 router violations; 28 DRC markers, 12 LVS shorts
+     - 885,915 um2 (sign-off)
