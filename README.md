@@ -8,34 +8,37 @@ request. It is one flat block in IHP SG13G2 at 140 MHz with 16 SRAM macros, an A
 file on its own 50 MHz clock, memory BIST, and full scan in four staggered shift groups.
 `LANES` = 2, so the block serves 32 channels of 8 MHz.
 
-![routed layout, run r06](runs/images/layout_r06.png)
+![routed layout, run r10](runs/images/routed_r10.png)
 
-The block is **not signed off**. Run r06 is its first full pass: it is routed to a GDS and has
-a full `signoff` run on record, which fails on routing, DRC, LVS, antennas, electrical limits,
-timing, clock slew and one crossing. Every miss is listed in signoff/pending with its figure and cause (see Status).
+The block is **not signed off**. Run r10 is its current layout: it is routed to a GDS and has
+a full `signoff` run on record (runs/signoff.csv), whose verdict is open on routing, DRC,
+LVS, antennas, electrical limits, timing and clock slew. Every miss is listed in
+signoff/pending with its figure and cause (see Status and runs/r09_r10_route_repair.rst).
 
-The block is flat, so the timing of run r06 below is the block's flat timing.
+The block is flat, so the timing of run r10 below is the block's flat timing.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained 256-QAM cell rate | at least 995 per mille | 997 | bench `workload` (signoff bench, run r06) |
+| Sustained 256-QAM cell rate | at least 995 per mille | 997 | bench `workload` (signoff bench, run r10) |
 | Request to cells | at most 9 clocks | 6, asserted on every request | bench `backpressure` |
-| Bit-exact output, every channel mode | model | all 12 bench runs pass on the RTL, the synthesised and the final netlist | signoff bench and gatesim, run r06 |
+| Bit-exact output, every channel mode | model | all 12 bench runs pass on the RTL, the synthesised and the final netlist | signoff bench and gatesim, run r10 |
 | Mixed 256-QAM and QPSK rate | none (known limit) | 725 per mille | bench `mixed` |
-| Setup WNS at placement, slow corner, func | -0.36 ns (5% of 7.142 ns) | -0.043 ns (TNS -0.18 ns) | r06 |
-| Setup and hold after routing | met in every mode and corner | setup -3.47 ns at func slow (1,611 endpoints), recovery -1.40 ns; hold -0.18 ns in shift and capture, -0.02 ns in func at fast; shift and capture setup +2.24 ns | signoff, run r06 |
-| Utilisation at floorplan | 53% | 53.8% | r06 |
-| Shift groups balanced | within 5% | -3.8% to +4.0% | r06 |
-| Static IR drop per rail, 256-QAM workload | 1.6% | 0.66% on VDD (7.13 mV), 0.77% on VSS (8.32 mV) | signoff, run r06 |
-| Static IR drop per rail, shift workload | 1.6% | 0.12% on VDD (1.29 mV) and VSS (1.31 mV) at 14.4 mW | signoff, run r06 |
-| Clock insertion, slow corner | at most 3.0 ns | 2.52 to 3.52 ns | clock report on the extracted design, run r06 |
-| Clock skew, slow and fast corners | at most 0.6 ns | 1.00 ns slow, 0.48 ns fast | clock report on the extracted design, run r06 |
-| Clock slew at register pins, typical | at most 150 ps | 190 ps at 18 of 6518 pins | signoff clocks, run r06 |
-| Router violations | none | 1,513 rule markers and 1,018 shorts after five router iterations | signoff routing, run r06 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants |
+| Setup WNS at placement, slow corner, func | -0.36 ns (5% of 7.142 ns) | -0.028 ns (TNS -0.05 ns); hold +0.005 ns | `make timing-place`, run r10 |
+| Setup after routing | met in every mode and corner | -1.77 ns at func slow (674 endpoints, TNS -230.6 ns), recovery -1.06 ns; shift and capture +5.20 ns | signoff, run r10 |
+| Hold after routing | met in every mode and corner | func +0.013 ns at fast; -0.025 ns on one synchroniser input and -0.007 ns on 3 `apb_prdata` outputs in shift and capture at fast | signoff, run r10 |
+| Utilisation at floorplan | 53% | 53.8% | r10 |
+| Shift groups balanced | within 5% | -3.8% to +4.0% | r10 |
+| Static IR drop per rail, 256-QAM workload | 1.6% | 0.70% on VDD (7.57 mV) and VSS (7.59 mV) at 91.75 mW | signoff, run r10 |
+| Static IR drop per rail, shift workload | 1.6% | 0.12% on VDD and VSS (1.34 mV) at 14.47 mW | signoff, run r10 |
+| Clock insertion, slow corner | at most 3.0 ns | 2.45 to 3.41 ns | clock report on the extracted design, run r10 |
+| Clock skew, slow and fast corners | at most 0.6 ns | 0.96 ns slow, 0.57 ns fast | clock report on the extracted design, run r10 |
+| Clock slew at register pins, typical | at most 150 ps | 404 ps at 17 of 6,518 pins | signoff clocks, run r10 |
+| Router violations | none | 534 after thirteen iterations; sign-off reads 343 shorts | signoff routing, run r10 |
+| DRC, LVS, antennas | clean | 28 spacing markers, 12 LVS shorts, 521 antenna nets | signoff, run r10 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff coverage, run r10 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants, run r10 |
 
 ## Status
 
@@ -45,16 +48,16 @@ The block is flat, so the timing of run r06 below is the block's flat timing.
 | Reference model | model/, 117 pytest tests pass |
 | RTL | complete at `LANES` = 2, 16 SRAMs; frozen at commit bc19283 (see RTL freeze) |
 | Bench | 12 runs pass on the RTL and on both netlists; coverage and mutants above their bars |
-| Flow | synthesis to GDS: fenced channels, tree with a hand-balanced APB test clock, global and detailed routing, fill without decap cells |
-| Own checks | floorplan and scan targets, scan shift, memory BIST and four-state reset on the final netlist, clock report on the extracted design |
+| Flow | synthesis to GDS: fenced channels, a buffer at each channel's mouth on the banks' shared inputs, tree with a hand-balanced APB test clock, repair at global route, detailed routing capped at thirteen iterations, fill without decap cells |
+| Own checks | floorplan and scan targets, scan shift, memory BIST and four-state reset on the final netlist, clock report on the extracted design, well spacing of the back-to-back cell banks |
 | Hand-off views | `make views`: GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC per mode, scan chain description |
-| Sign-off | a full run on run r06's layout; its DRC had two deck parts still running when the pass was recorded, so the run's verdict line is not on record; every failing item is in signoff/pending (runs/r06_first_full_pass.rst) |
+| Sign-off | a full run on run r10's layout with its verdict on record, open on the items in signoff/pending; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells (runs/r09_r10_route_repair.rst) |
 
 ### RTL freeze
 
 The RTL is frozen at commit bc19283, the RTL of run r06. From then on an RTL change needs a
-reason from a report, a review or a failing test, and its commit names that reason. The
-full pass asked for no RTL change: its misses lie in routing, the tree and the chain order.
+reason from a report, a review or a failing test, and its commit names that reason.
+Runs r06 to r10 asked for no RTL change: their misses lie in routing, the tree and the flow.
 
 `LANES` was set from the first synthesis (run r01): without the buffers that ABC inserts,
 `LANES` = 2 gives 33,738 cells and `LANES` = 1 gives 25,575, so 2 is nearer the planned 31,000
@@ -62,24 +65,24 @@ and keeps the 16 SRAMs.
 
 ### Known limits and open items
 
-- Routing. Run r06's detailed route stopped after five iterations, with the violations
-  listed above, most of them shorts to the supply rails on Metal2 and Metal3 round the global
-  route's last overflows. A route left to converge had 271 violations after seventeen
-  iterations and was still running when the pass was recorded.
-- DRC. The deck's finished parts report 4,246 Metal5 notches from the grid at every crossing of
-  a Metal5 and a TopMetal1 strap, 122 markers where the router left shorts, and 1,548 well
-  markers within the cell banks' outlines.
-- Antennas. The pass ran no antenna repair after detailed routing, so 596 nets break an antenna rule (worst ratio 427.56 against 200).
-- Timing. After routing, the bit-mask nets from the write logic to all eight bit banks
-  reach 6.9 ns of slew at the slow corner and set the worst setup path (-3.47 ns), and the
-  reset fan-out to the mode table misses recovery by 1.40 ns. The flow ran no repair after
-  global routing. Hold misses by up to 0.18 ns on scan links into the mode table in the scan
-  modes and by 0.02 ns on 17 `apb_prdata` outputs at the fast corner.
-- Clock tree. The slow corner misses the specification's insertion and skew caps, and 18
-  register clock pins exceed the clock slew limit.
-- Chain end. Chain 15 ends on the APB register `registers.request_data`, so in function
-  `scan_out[15]` reads a pclk register: the crossing check fails on it. The stitch must end
-  each chain on a clk register.
+- Routing. The detailed route stops after its thirteenth iteration, and run r10 left 534
+  violations, mostly signal wires shorted to the supply rails and straps on Metal2 and
+  Metal3, densest in the southwest corner by the APB registers and the mode table, where
+  the cells stand at 71% density. Sign-off reads 343 shorts, 12 of them in LVS (one joins
+  VDD and VSS), and 28 DRC markers at the same places.
+- Antennas. No antenna repair runs after detailed routing, so 521 nets break an antenna
+  rule. A post-route repair stage (extraction, repair, a new route of the changed nets) was
+  tried on run r06's route and stopped when the router's incremental passes met
+  non-orthogonal wires at bank pins (DRT-1010), so the flow repairs at global route instead.
+- Timing. Setup misses by 1.77 ns at the slow corner on paths from the pair writer's copy
+  queues through small gates and long channel nets into the cell banks' data and mask pins,
+  and recovery by 1.06 ns on the core reset's fan-out. One net of the reset logic keeps
+  3.5 ns of slew behind an sg13g2_inv_1 that no repair pass buffers. Hold misses by 0.025 ns
+  on one synchroniser input and by 0.007 ns on three `apb_prdata` outputs in shift and capture.
+- Clock tree. The slow corner misses the specification's insertion (3.41 ns) and skew
+  (0.96 ns) caps: each group tree spans the core behind its group gate and a second level of
+  inferred clock gates, and the tree builder balances them by adding depth. 17 register clock
+  pins exceed the clock slew limit.
 - Mixed traffic. A block of a lower modulation after a higher one makes the output wait. The
   bench measures 725 cells per lane per 1000 clocks for alternating 256-QAM and QPSK blocks.
 - Scan pin timing. The sign-off SDCs time `scan_*` and `rst_n` in shift and capture from the
@@ -87,6 +90,13 @@ and keeps the 16 SRAMs.
   from the clk pin. Only the flow's own SDC times them from the pin (design review R2-3).
 - Extraction corners. The platform has one nominal extraction rules file, so the hand-off SPEF
   of every corner carries nominal RC. Sign-off extracts its own corners.
+- Layout rules left out. Sign-off runs the kit's main layout rules only: the extra rules are
+  left out for a block over 10,000 cells, as at a release. It does not check inside the kit's
+  banks; `make bank-wells` runs the kit's well rules on the back-to-back cell banks of the
+  real layout.
+- Equivalence with the RTL. On runs r08g and r09 sign-off's rtl check found no partner for
+  513 registers of the RTL and read 1,611 registers as different, while its equiv check
+  passed; on run r10 both pass. The cause was not found.
 
 ## Using the repository
 
@@ -102,7 +112,7 @@ The test command, which CI runs, is
 It runs the model's tests, `signoff run signoff/yacuiba_bicm.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the floorplan and scan check, scan shift and reset on the
 placed netlist, and `signoff run --early` on the placed database. The routed flow and the full
-sign-off take about two hours and are not part of CI. Other targets:
+sign-off take about two and a half hours on seven threads and are not part of CI. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -114,14 +124,16 @@ sign-off take about two hours and are not part of CI. Other targets:
 | `make ir-place`, `make grt-place` | static drop and global-route overflow of the repaired placement |
 | `make scan-sim`, `make mbist-sim`, `make reset-sim` | netlist simulations of scan shift, memory BIST and reset (`RESULTS=` a results folder) |
 | `make clock-report` | insertion, skew and clock slew in every mode and corner after the clock tree |
-| `make cts`, `make route`, `make final` | clock tree, global and detailed route with fill, final database and GDS |
+| `make cts`, `make route`, `make final` | clock tree, global route with repair, detailed route with fill, final database and GDS |
 | `make routed-picture` | draws the final GDS with the kit's layer colours |
 | `make views` | hand-off views from the final database into build/views (`RESULTS=`, `VIEWS_DIR=`) |
-| `make signoff` | full `signoff` runs on both power workloads (`SIGNOFF_RESULTS=` a results folder) |
+| `make signoff` | rebuilds to GDS, runs `signoff` in full on the sustained 256-QAM workload and on power and drop for the shift workload, then every own check (`FLOW_WORK=` a build folder, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make own-checks` | floorplan and scan targets, scan shift, memory BIST and reset on the final netlist, the clock report on extracted parasitics, and `make bank-wells` |
+| `make bank-wells` | the kit's well rules on flat windows round each back-to-back cell-bank pair of the final GDS (`make bank-wells-self-test` shows a pair without well taps failing) |
 
 Every stage of `make final` writes its database, and reruns only when the content of its
-inputs changes. One command, `make final signoff`, rebuilds the layout and its sign-off from
-the committed files into build/.
+inputs changes. One command, `make signoff`, rebuilds the layout, its sign-off and the own
+checks from the committed files into build/.
 
 ## Layout of the repository
 
