@@ -9,6 +9,8 @@ import sys
 
 import odb
 
+from scan_trace import CLOCK_GATE, REPEATERS, clock_group, driver, group_gates, trace
+
 # The specification's targets
 DIE_AREA_MAX_UM2 = 4161000
 UTILISATION_MAX = 0.60
@@ -55,20 +57,6 @@ def load(path):
     return database, database.getChip().getBlock()
 
 
-# Cells that repeat their input, buffers and the scan links' delay cells
-REPEATERS = ("sg13g2_buf_", "sg13g2_dlygate")
-
-
-def driver(net):
-    """Return the instance terminal that drives a net, or None."""
-    if net is None:
-        return None
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    return None
-
-
 def through_buffers(net):
     """Return the first net up the driver chain that is not driven by a buffer or inverter."""
     for _ in range(32):
@@ -80,42 +68,6 @@ def through_buffers(net):
             return net
         net = source.getInst().findITerm("A").getNet()
     return net
-
-
-def group_gates(block):
-    """Return the group gates, keyed by instance name, with their groups."""
-    clock_net = block.findBTerm("clk").getNet()
-    gates = {}
-    for inst in block.getInsts():
-        if inst.getMaster().getName() != "sg13g2_slgcp_1":
-            continue
-        if through_buffers(inst.findITerm("CLK").getNet()) != clock_net:
-            continue
-        match = re.search(r"group\\?\[(\d+)\\?\]", inst.getName())
-        gates[inst.getName()] = int(match.group(1)) if match else 3
-    return gates
-
-
-def flop_group(inst, gates):
-    """Return the group of a flop from its clock path, or -1."""
-    net = inst.findITerm("CLK").getNet()
-    for _ in range(32):
-        source = driver(net)
-        if source is None:
-            return -1
-        gate = source.getInst()
-        if gate.getName() in gates:
-            return gates[gate.getName()]
-        master = gate.getMaster().getName()
-        if master.startswith("sg13g2_mux2_"):
-            net = gate.findITerm("A1").getNet()
-        elif "gcp_" in master:
-            net = gate.findITerm("CLK").getNet()
-        elif master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_"):
-            net = gate.findITerm("A").getNet()
-        else:
-            return -1
-    return -1
 
 
 def check_settings(settings):
@@ -338,38 +290,6 @@ def check_pins(block):
         check(f"{net_name} below TopMetal2", top == 0, f"{top} grid shapes on TopMetal2")
 
 
-def buffered_nets(net):
-    """Return a net and the nets that buffers and port buffers repeat it onto."""
-    nets = [net]
-    for current in nets:
-        for iterm in current.getITerms():
-            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(REPEATERS):
-                output = iterm.getInst().findITerm("X").getNet()
-                if output is not None and output not in nets:
-                    nets.append(output)
-    return nets
-
-
-def trace_chain(block, index):
-    """Return the flops from scan_in[index] to scan_out[index], or None where the chain breaks."""
-    net = block.findBTerm(f"scan_in[{index}]").getNet()
-    out_net = through_buffers(block.findBTerm(f"scan_out[{index}]").getNet())
-    flops = []
-    for _ in range(100000):
-        if net is None:
-            return None
-        if out_net == net and flops:
-            return flops
-        loads = [iterm for repeated in buffered_nets(net) for iterm in repeated.getITerms()
-                 if iterm.getMTerm().getName() == "SCD"]
-        if len(loads) != 1:
-            return None
-        inst = loads[0].getInst()
-        flops.append(inst)
-        net = inst.findITerm("Q").getNet()
-    return None
-
-
 def check_scan(block, results, settings):
     """Hold the chains to their groups, ends, ports and balance."""
     print("Checking the scan chains")
@@ -383,11 +303,12 @@ def check_scan(block, results, settings):
     in_chains = set()
     group_counts = [0] * SCAN_GROUPS
     for index in range(SCAN_GROUPS * CHAINS_PER_GROUP):
-        flops = trace_chain(block, index)
-        if flops is None:
+        try:
+            flops = trace(block, index)
+        except RuntimeError:
             check(f"chain {index}", False, "broken between scan_in and scan_out")
             continue
-        groups = {flop_group(inst, gates) for inst in flops}
+        groups = {clock_group(inst, gates) for inst in flops}
         expected = index // CHAINS_PER_GROUP
         last_safe = not fnmatch.fnmatchcase(flops[-1].getName(), sync_pattern)
         check(f"chain {index}", groups == {expected} and last_safe,
@@ -404,7 +325,7 @@ def check_scan(block, results, settings):
     enables = [inst for inst in scan_flops if through_buffers(inst.findITerm("SCE").getNet()) != scan_enable]
     check("scan enables", not enables, f"{len(enables)} scan flops with SCE off scan_en")
     inferred = [inst for inst in block.getInsts()
-                if inst.getMaster().getName() == "sg13g2_slgcp_1" and inst.getName() not in gates]
+                if inst.getMaster().getName() == CLOCK_GATE and inst.getName() not in gates]
     closed = [inst for inst in inferred if through_buffers(inst.findITerm("SCE").getNet()) != scan_enable]
     check("inferred clock gates", not closed, f"{len(inferred) - len(closed)} of {len(inferred)} opened by scan_en")
 
