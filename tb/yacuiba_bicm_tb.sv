@@ -4,7 +4,12 @@
 
 module yacuiba_bicm_tb;
 
+  // Lane count, 2 unless the build defines BENCH_LANES
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
   localparam int LANES = 2;
+`endif
   localparam int CHANNELS = 16 * LANES;
   localparam int LATENCY = 6;
   localparam int MAX_EVENTS = 1 << 18;
@@ -20,11 +25,17 @@ module yacuiba_bicm_tb;
   localparam int MIXED_FIRST = 2;
   localparam int MIXED_BLOCKS = 8;
 
-  // Cell buffer slots of the RTL: the two halves of the double buffer
-  // Set it to 4 with the four-slot write-ahead. The request gap of run backpressure then
-  // expects six blocks taken, and run mixed holds every block from block 2 on to no wait.
-  localparam int CELL_SLOTS = 4;
+  // Cell buffer slots of the RTL, four at two lanes and the two halves of the double buffer at one
+  // With four slots the request gap of run backpressure expects six blocks taken, and run
+  // mixed holds every block from block 2 on to no wait.
+  localparam int CELL_SLOTS = LANES == 2 ? 4 : 2;
   localparam int MIXED_WAIT_LIMIT = 4;
+
+  // Vector folder of the lane count
+  localparam string CASES_FOLDER = LANES == 2 ? "tests/cases" : "tests/cases/lanes1";
+
+  // BIST_FAIL with every macro failed, bit banks first
+  localparam logic [31:0] BIST_ALL_FAILED = 32'((1 << (8 + 4 * LANES)) - 1);
 
   // Clocks of a request gap after which a waiting header counts as refused
   localparam int SLOT_GAP_CLOCKS = 6000;
@@ -82,7 +93,14 @@ module yacuiba_bicm_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // Instance at the bench's lane count
+  // The default build passes no parameter, because sign-off's gate-level runs put the
+  // netlist, which has none, in place of the RTL.
+`ifdef BENCH_LANES
+  yacuiba_bicm #(.LANES(LANES)) dut (
+`else
   yacuiba_bicm dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .enc_tdata(enc_tdata),
@@ -289,8 +307,8 @@ module yacuiba_bicm_tb;
     int block;
     int offset;
     case_name = name;
-    in_path = $sformatf("tests/cases/%s_in.hex", name);
-    out_path = $sformatf("tests/cases/%s_out.hex", name);
+    in_path = $sformatf("%s/%s_in.hex", CASES_FOLDER, name);
+    out_path = $sformatf("%s/%s_out.hex", CASES_FOLDER, name);
     for (int i = 0; i < MAX_EVENTS; i++) begin
       events[i] = EVENT_FILL;
     end
@@ -646,6 +664,12 @@ module yacuiba_bicm_tb;
   function automatic logic [16:0] remap_header(input logic [16:0] tuser);
     logic [31:0] entry;
     int position;
+
+    // Leave a channel beyond the table alone, since at one lane an index past the
+    // array's end reads another channel's entry in Verilator
+    if (32'(tuser[4:0]) >= CHANNELS) begin
+      return tuser;
+    end
     entry = original_mode[tuser[4:0]];
     if (remap_entry(entry) == entry || int'(tuser[16:7]) >= int'(entry[17:8])) begin
       return tuser;
@@ -758,7 +782,7 @@ module yacuiba_bicm_tb;
     string where;
     string detail;
     word = groups[index];
-    valid = word[49:48];
+    valid = word[48 +: LANES];
     bad = 0;
     detail = "";
     where = $sformatf("group %0d (block %0d, group %0d of the block)", index, group_block[index], group_offset[index]);
@@ -986,7 +1010,7 @@ module yacuiba_bicm_tb;
       4: return 64'({apb_prdata, apb_pready, apb_pslverr});
       5: return 64'(enc_tready);
       6: return 64'({fb_i[11:0], fb_q[11:0]});
-      7: return 64'({fb_i[23:12], fb_q[23:12]});
+      7: return 64'({fb_i[12 * (LANES - 1) +: 12], fb_q[12 * (LANES - 1) +: 12]});
       default: return 64'({fb_avail, fb_valid, fb_sob, fb_eob, fb_channel});
     endcase
   endfunction
@@ -998,7 +1022,7 @@ module yacuiba_bicm_tb;
       4: return "the APB outputs";
       5: return "enc_tready";
       6: return "lane 0 of fb_i and fb_q";
-      7: return "lane 1 of fb_i and fb_q";
+      7: return $sformatf("lane %0d of fb_i and fb_q", LANES - 1);
       default: return "fb_avail and the fb_ flags";
     endcase
   endfunction
@@ -1138,6 +1162,19 @@ module yacuiba_bicm_tb;
         first = b;
       end
     end
+  endtask
+
+  // Two 256-QAM blocks and a QPSK block after an idle gap
+  task automatic run_smoke();
+    longint start_cycle;
+    reset_all();
+    load_case("smoke");
+    start_cycle = cycle;
+    start_case(1);
+    finish_case();
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    check_counters(expected_blocks, 0);
+    finish_run();
   endtask
 
   // Sustained 256-QAM workload
@@ -1623,8 +1660,9 @@ module yacuiba_bicm_tb;
       report_error($sformatf("STATUS after BIST in capture mode reads 0x%08h, expected done and fail", value));
     end
     apb_test_transfer(0, REG_BIST_FAIL, 32'h0, value, slverr);
-    if (value !== 32'h0000_FFFF) begin
-      report_error($sformatf("BIST_FAIL after BIST in capture mode reads 0x%08h, expected all 16 macros failed", value));
+    if (value !== BIST_ALL_FAILED) begin
+      report_error($sformatf("BIST_FAIL after BIST in capture mode reads 0x%08h, expected all %0d macros failed", value,
+                             8 + 4 * LANES));
     end
     set_scan_mode(0);
 
@@ -2207,6 +2245,7 @@ module yacuiba_bicm_tb;
     end
     $display("run %s, clk period %0.3f ns, pclk period %0.1f ns", test_name, period_ns, PCLK_PERIOD_NS);
     case (test_name)
+      "smoke": run_smoke();
       "workload": run_workload();
       "modes": run_modes();
       "mixed": run_mixed();
