@@ -9,9 +9,9 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from bicm_model.standard import BLOCK_BITS, BLOCK_BEATS, BITS_PER_CELL, CHANNELS, LANES, MODULATIONS, QPSK, QAM16, QAM64, QAM256
+from bicm_model.standard import BLOCK_BITS, BLOCK_BEATS, BITS_PER_CELL, CELLS_PER_BLOCK, CHANNELS, LANES, MODULATIONS, QPSK, QAM16, QAM64, QAM256
 from bicm_model.cell_interleaver import shift_sequence, ti_position
-from bicm_model.stream import ApbWrite, Beat, Idle, BicmModel, ModeEntry, CTRL_ADDRESS, MODE_ADDRESS
+from bicm_model.stream import ApbWrite, Beat, Idle, BicmModel, Group, ModeEntry, CTRL_ADDRESS, MODE_ADDRESS
 from bicm_model.hexfile import block_beats, input_text, output_text
 
 CASES_PATH = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -328,6 +328,156 @@ for random_seed in RANDOM_SEEDS:
     CASES[f"random_{random_seed}"] = functools.partial(case_random, random_seed)
 
 
+# Cases at LANES = 1
+# The model writes groups of two lanes. A single-lane group is one output cell, so the groups
+# are cut again from the model's cells in output order, and the lane 1 fields stay 0.
+SINGLE_LANE_CHANNELS = 16
+SINGLE_LANE_PATH = CASES_PATH / "lanes1"
+
+
+def single_lane_crossing(fec_blocks, ti_blocks):
+    """Return the highest index whose 64-QAM cell 0 pair spans two rows at LANES = 1.
+
+    A 12-bit pair crosses a row only from bit 56 or 60 of it. Below r = 1023 only bit 56
+    occurs, and only from r = 844 on."""
+    width = 2 * BITS_PER_CELL[QAM64]
+    shifts = shift_sequence(QAM64)
+    for index in range(fec_blocks - 1, -1, -1):
+        if shifts[ti_position(index, fec_blocks, ti_blocks)] * width % 64 + width > 64:
+            return index
+    raise ValueError("no index fits")
+
+
+def case_modes_single_lane():
+    """Every code rate with two modulations, every rate class with each modulation, then
+    headers beyond channel 15."""
+    case = CaseBuilder(seed=313, noisy=True)
+    for code_rate in range(8):
+        for rotation in (False, True):
+            case.mode(2 * code_rate + rotation, code_rate, rotation, 8, 1)
+    case.enable()
+    other_rates = {
+        QPSK: (RATE_1_2, RATE_3_5),
+        QAM16: (RATE_2_3, RATE_3_4),
+        QAM64: (RATE_4_5, RATE_5_6),
+        QAM256: (RATE_1_2, RATE_4_5),
+    }
+    for modulation in MODULATIONS:
+        for slot, code_rate in enumerate((RATE_1_3, RATE_2_5) + other_rates[modulation]):
+            rotation = (slot + modulation) % 2
+            case.block(2 * code_rate + rotation, modulation, 1 + (modulation + slot) % 7)
+
+    # Drop channels 16 and 31, which alias enabled entries if the channel is cut to four bits
+    case.block(16, QAM256, 1)
+    case.block(31, QPSK, 1)
+    return case
+
+
+def case_table_change_single_lane():
+    """The table changes of two lanes, then a change to a long frame in which cell 0's pair of
+    a 64-QAM block crosses a row.
+
+    The crossing needs r of 844 or more, so it stays out of the modes case, whose headers
+    run backpressure moves to positions below 143."""
+    case = case_table_change()
+    case.events.append(ApbWrite(MODE_ADDRESS + 4, ModeEntry(True, RATE_5_6, True, 1023, 1).word()))
+    case.block(1, QAM64, single_lane_crossing(1023, 1))
+    return case
+
+
+def case_random_single_lane(seed):
+    """Random modulations, rates, channels and TI settings on the sixteen channels of one lane."""
+    case = CaseBuilder(seed=seed)
+    source = case.random
+    while True:
+        # Draw six channels with their own rate, rotation, N and T
+        modes = {}
+        for channel in source.sample(range(SINGLE_LANE_CHANNELS), 6):
+            fec_blocks = source.randint(1, 1023)
+            ti_blocks = source.randint(1, min(fec_blocks, 16))
+            modes[channel] = (source.randrange(8), source.random() < 0.5, fec_blocks, ti_blocks)
+
+        # Put every modulation in twice and shuffle
+        modulations = list(MODULATIONS) * 2
+        source.shuffle(modulations)
+        blocks = []
+        for modulation in modulations:
+            channel = source.choice(list(modes))
+            blocks.append((channel, modulation, source.randrange(modes[channel][2])))
+
+        # Redraw until four rates and two steps to a lower modulation appear
+        rates = {modes[channel][0] for channel, _, _ in blocks}
+        steps_down = sum(1 for before, after in zip(modulations, modulations[1:]) if after < before)
+        if len(rates) >= 4 and steps_down >= 2:
+            break
+    for channel, (code_rate, rotation, fec_blocks, ti_blocks) in modes.items():
+        case.mode(channel, code_rate, rotation, fec_blocks, ti_blocks)
+    case.enable()
+    for channel, modulation, index in blocks:
+        case.block(channel, modulation, index)
+    return case
+
+
+SINGLE_LANE_CASES = {
+    "smoke": case_smoke,
+    "modes": case_modes_single_lane,
+    "table_change": case_table_change_single_lane,
+    "slot_gap": case_slot_gap,
+    "scan_memory": case_scan_memory,
+}
+SINGLE_LANE_SEEDS = (2024,)
+for random_seed in SINGLE_LANE_SEEDS:
+    SINGLE_LANE_CASES[f"random_{random_seed}"] = functools.partial(case_random_single_lane, random_seed)
+
+
+def single_lane_groups(groups, blocks):
+    """Return one group per output cell, block by block, checked against the accepted blocks."""
+    accepted = [block for block in blocks if block.outcome == "accepted"]
+    block_cells = []
+    for group in groups:
+        if group.sob:
+            block_cells.append((group.channel, []))
+        for lane in range(LANES):
+            if group.valid >> lane & 1:
+                block_cells[-1][1].append((group.in_phase[lane], group.quadrature[lane]))
+
+    # Check each block's channel and cell count against the model's record
+    assert len(block_cells) == len(accepted)
+    single = []
+    for (channel, cells), block in zip(block_cells, accepted):
+        assert channel == block.channel < SINGLE_LANE_CHANNELS
+        assert len(cells) == CELLS_PER_BLOCK[block.modulation]
+        for number, (in_phase, quadrature) in enumerate(cells):
+            single.append(Group(
+                sob=number == 0,
+                eob=number == len(cells) - 1,
+                channel=channel,
+                valid=1,
+                in_phase=(in_phase, 0),
+                quadrature=(quadrature, 0),
+            ))
+    return single
+
+
+def build_single_lane_case(name):
+    """Return the input text, output text and model state of a case at LANES = 1."""
+    if name in SINGLE_LANE_CASES:
+        case = SINGLE_LANE_CASES[name]()
+    elif name.startswith("random_") and name[7:].isdigit():
+        case = case_random_single_lane(int(name[7:]))
+    else:
+        raise SystemExit(f"unknown case {name} at LANES = 1")
+
+    # Keep every mode write inside the sixteen-entry table
+    for event in case.events:
+        if isinstance(event, ApbWrite) and event.address >= MODE_ADDRESS:
+            assert event.address < MODE_ADDRESS + 4 * SINGLE_LANE_CHANNELS
+    model = BicmModel()
+    groups = single_lane_groups(model.run(case.events), model.blocks)
+    title = f"--lanes 1 {name}"
+    return input_text(title, case.events), output_text(title, groups), model
+
+
 def build_case(name):
     """Return the input text, output text and model state of a case."""
     if name in CASES:
@@ -343,16 +493,25 @@ def build_case(name):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of tests/cases.")
-    parser.add_argument("cases", nargs="*", default=list(CASES),
+    parser.add_argument("cases", nargs="*",
                         help="case names (default all); random_N builds the random case of seed N")
-    parser.add_argument("--output", type=pathlib.Path, default=CASES_PATH)
+    parser.add_argument("--output", type=pathlib.Path)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=2,
+                        help="1 writes the single-lane cases, into tests/cases/lanes1 by default")
     arguments = parser.parse_args()
+
+    # Pick the lane count's cases and folder
+    single_lane = arguments.lanes == 1
+    if not arguments.cases:
+        arguments.cases = list(SINGLE_LANE_CASES if single_lane else CASES)
+    if arguments.output is None:
+        arguments.output = SINGLE_LANE_PATH if single_lane else CASES_PATH
     arguments.output.mkdir(parents=True, exist_ok=True)
 
     total = 0
     for name in arguments.cases:
         print(f"case {name}: building", flush=True)
-        input_data, output_data, model = build_case(name)
+        input_data, output_data, model = build_single_lane_case(name) if single_lane else build_case(name)
 
         # Write both files
         for suffix, text in (("in", input_data), ("out", output_data)):
@@ -363,8 +522,9 @@ def main():
         # Report the outcome
         accepted = sum(1 for block in model.blocks if block.outcome == "accepted")
         dropped = len(model.blocks) - accepted
+        groups = output_data.count("\n") - 2
         print(f"case {name}: {len(model.blocks)} blocks, {accepted} accepted, {dropped} dropped, "
-              f"{len(model.groups)} groups, {len(input_data) + len(output_data)} bytes", flush=True)
+              f"{groups} groups, {len(input_data) + len(output_data)} bytes", flush=True)
     print(f"wrote {len(arguments.cases)} cases, {total} bytes in {arguments.output}")
 
 
