@@ -6,6 +6,7 @@ include scripts/clock.mk
 include scripts/views.mk
 include scripts/wells.mk
 include scripts/writer_test.mk
+include scripts/lanes1.mk
 
 PYTHON ?= python3
 FLOW_WORK = build/flow
