@@ -1238,11 +1238,16 @@ Placement
        8 x 137 + 4 x 90 = 1456 um of the 1630 um height, which leaves about 170 um for the
        south strip and the halos.
    * - East column
-     - The eight cell banks in four facing pairs. Each pair is the even and odd bank of one
-       half of one lane's copy, and a lane's two halves use adjacent channels. Those channels
-       hold the banks' input and output registers and collars, the write queues, the lane pick
-       and the mapper. The column is 785 um wide and its stack needs 8 x 119 + 4 x 90 =
-       1310 um.
+     - The eight cell banks in four facing pairs. Each pair holds the banks of one parity in
+       both halves of one lane's copy (banks 0 and 2, then banks 1 and 3), and a lane's two
+       pairs use adjacent channels. A write port of the pair writer serves one parity in
+       either half, and the lane picks each parity's word from either half, so a port's data
+       and mask and a lane's read multiplexer each stay within one channel. With pairs by
+       half, each port's 128 data and mask nets reached two channels and global routing
+       overflowed along the column's west edge (run r15). The channels hold the banks' input
+       and output registers and collars, and the write queues, the lane pick and the mapper
+       sit at their mouths. The column is 785 um wide and its stack needs
+       8 x 119 + 4 x 90 = 1310 um.
    * - Centre
      - About 2.60 - 0.70 - 0.78 = 1.1 mm wide. Row reader output registers, demultiplexer,
        pair writer, address generator and block control.

@@ -37,9 +37,18 @@ foreach {lower upper} $bit_banks {
 }
 
 # Place the cell banks in facing pairs on the east edge
-# Pair k holds the even and odd bank of one half of one lane's copy.
+# A pair holds the banks of one parity in both halves of one lane's copy: banks 0 and 2
+# (even), then 1 and 3 (odd). A write port of the pair writer serves one parity in either
+# half, and the lane picks each parity's word from either half, so both the port's data
+# and mask and the lane's read multiplexer stay within one channel. With the pairs by
+# half (run r15), each port's 128 nets fanned out to two channels and each read
+# multiplexer joined two, and global routing overflowed along the column's west edge.
+set paired {}
+foreach {bank0 bank1 bank2 bank3} $cell_banks {
+  lappend paired $bank0 $bank2 $bank1 $bank3
+}
 set pair 0
-foreach {lower upper} $cell_banks {
+foreach {lower upper} $paired {
   set place [lindex [dict get $geometry pairs] $pair]
   place_bank $lower [dict get $geometry cell_left] [dict get $place cell_bottom] MX
   place_bank $upper [dict get $geometry cell_left] [dict get $place cell_upper] R0
