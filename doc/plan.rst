@@ -1061,12 +1061,16 @@ leave the bypass untimed.
      - ``clk``
      - func
      - 1.0
-     - mean register arrival
+     - ``clk`` pin
 
 Minimum delays are 0 ns. Setup uncertainty is 0.2 ns and hold uncertainty 50 ps. Every
 crossing between ``pclk`` and ``clk`` is a toggle handshake through ``sync_2ff`` with its data
-held stable. It is bounded by ``set_max_delay 7.0 -ignore_clock_latency`` with
-``set_false_path -hold``, so the held data settles within one ``clk`` period.
+held stable. The toggles and reset flags into the synchronisers' first stages and the held
+response word are bounded by ``set_max_delay 7.0 -ignore_clock_latency`` with
+``set_false_path -hold``, so they settle within one ``clk`` period. The held request word is
+launched with its toggle and read only on ``request_event``, at the third ``clk`` edge after
+the synchroniser's first stage takes the toggle, so it has three core periods; its bound is
+14.0 ns, two periods less margin.
 
 Resets
 ------

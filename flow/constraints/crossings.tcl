@@ -20,8 +20,13 @@ set_max_delay 7.0 -ignore_clock_latency -to $apb_sync_inputs
 set_false_path -hold -to $apb_sync_inputs
 
 # The request address, direction and data stay still from the toggle until the acknowledge.
-# The core reads them only after the synchronised toggle, so a bound of one core period is enough.
-set_max_delay 7.0 -ignore_clock_latency -from $request_registers -to [get_clocks clk]
+# They are launched with the toggle, and the core reads them only on request_event, at the
+# third core edge after the synchroniser's first stage takes the toggle (two sync stages, then
+# request_delayed against request_seen). That first stage can take the toggle at once, so
+# the words have three core periods; the bound is two (14.28 ns) less margin, which keeps a
+# whole period for the clock tree's insertion and the capture flop's setup. Run r14 read
+# 8.0 ns on the request address through the core's register read multiplexer.
+set_max_delay 14.0 -ignore_clock_latency -from $request_registers -to [get_clocks clk]
 # The held request cannot change while the core samples it, so it needs no hold check.
 set_false_path -hold -from $request_registers -to [get_clocks clk]
 

@@ -110,7 +110,9 @@ set_false_path -hold -to $core_sync_inputs
 set_false_path -hold -to $apb_sync_inputs
 
 # Bound the held request and response words, which stay still while the other side reads them
-set_max_delay 7.0 -ignore_clock_latency -from $request_registers -to [get_clocks clk]
+# The core reads the request word at the third core edge after the toggle's first stage, so
+# its bound is two core periods less margin (crossings.tcl gives the derivation).
+set_max_delay 14.0 -ignore_clock_latency -from $request_registers -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from $response_registers -to [get_clocks pclk]
 # Held words cannot change while sampled, so they need no hold check
 set_false_path -hold -from $request_registers -to [get_clocks clk]
