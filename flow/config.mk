@@ -147,10 +147,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Slew and capacitance are repaired again on the global route's wires
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
-# Antennas are repaired on the global route, which now ends without overflow. Run r14 left
-# 388 antenna nets with no repair at all. On the congested route of run r06 the same repair
-# spent over 30 minutes rerouting round the overflows after placing 576 diodes.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antennas are repaired after detailed routing only. After global routing the repair spent
+# over 30 minutes rerouting round the remaining overflows after placing 576 diodes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed route
 # The router's later iterations slowed to 15 to 20 minutes each in run r06 while the count
