@@ -22,7 +22,7 @@ CONFIG = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --results $(RESULTS)
 
 .PHONY: ci synth floorplan place legalise ci-flow check-floorplan ir-place flow-times \
-  power-sources place-repair grt-place timing-place picture routed-picture cts scan-hold route final signoff \
+  power-sources place-repair grt-place timing-place picture routed-picture cts scan-hold route eco final signoff \
   own-checks own-floorplan own-netlist own-clock own-wells
 
 # Synthesis
@@ -134,10 +134,23 @@ route: cts
 	@if $(STAMP) check route; then true; else \
 	  $(FLOW) do-route && $(STAMP) record route; fi
 
-# Final database, GDS and reports
-final: route
+# Repair the routed design on its extracted wires and route the changed nets again
+# Extraction and its report run in sessions of their own, before and after the repair.
+ECO_RUN = $(FLOW) run NUM_CORES=$(call CONFIG,NUM_CORES) CORNERS="slow typ fast"
+eco: route
+	@if $(STAMP) check eco; then true; else \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+	    ECO_ODB=5_route.odb ECO_SDC=5_route.sdc ECO_SPEF=5_4_eco_before && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+	    ECO_ODB=5_4_eco.odb ECO_SDC=5_4_eco.sdc ECO_SPEF=5_4_eco_after && \
+	  $(STAMP) record eco; fi
+
+# Final database, GDS and reports from the repaired route
+final: eco
 	@if $(STAMP) check final; then true; else \
-	  $(FLOW) do-final do-gds && $(STAMP) record final; fi
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc && \
+	  $(FLOW) do-6_final.sdc do-6_report do-gds && $(STAMP) record final; fi
 
 # Rebuild to GDS, sign off, then run the project's own checks on the final database
 # The sustained 256-QAM workload gets the full run. The shift workload changes only the

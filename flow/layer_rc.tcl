@@ -1,10 +1,10 @@
 # Wire parasitics by corner
 
 # Scale the platform's correlated layer values as sign-off scales its extraction: capacitance by
-# 1.12 at the slow corner and 0.88 at the fast one, resistance as nominal. The cuts take the
+# 1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast one, resistance as nominal. The cuts take the
 # technology's 20 ohm, which sign-off's extraction uses, in place of the platform's 2 ohm.
 # A session with one corner names it in LAYER_RC_CORNERS.
-set scales [dict create slow 1.12 fast 0.88]
+set scales [dict create slow 1.12 typ 1.0 fast 0.88]
 if {[info exists ::env(LAYER_RC_CORNERS)]} {
   set rc_corners $::env(LAYER_RC_CORNERS)
 } else {

@@ -71,11 +71,18 @@ STAGES = {
         "upstream": ["cts"],
         "results": ["5_1_grt.odb", "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
     },
+    "eco": {
+        "scripts": ["flow/eco_extract.tcl", "flow/eco.tcl", "flow/global_route_layers.tcl", "flow/layer_rc.tcl"],
+        "sources": [],
+        "sections": ["Timing repair", "Global route"],
+        "upstream": ["route"],
+        "results": ["5_4_eco.odb", "5_4_eco.sdc"],
+    },
     "final": {
         "scripts": [],
         "sources": [],
         "sections": [],
-        "upstream": ["route"],
+        "upstream": ["eco"],
         "results": ["6_final.odb", "6_final.gds", "6_final.sdc"],
     },
 }
@@ -152,7 +159,7 @@ def main():
         (stamps / f"{stage}.sha").unlink(missing_ok=True)
         for name in STAGES[stage]["results"]:
             (results / name).unlink(missing_ok=True)
-    first = {"repair": 4, "cts": 5, "route": 6, "final": 7}.get(arguments.stage, 4)
+    first = {"repair": 4, "cts": 5, "route": 6, "eco": 6, "final": 7}.get(arguments.stage, 4)
     for path in results.glob("[4-6]_*"):
         if int(path.name[0]) >= first:
             path.unlink()
