@@ -175,8 +175,9 @@ slots with write-ahead, a later change of the architecture for mixed traffic.
      - medium
      - Fixed. The slot count follows ``LANES``: four slots at 2, two at 1 (one a half, words 0
        to 253). The mixed-traffic goal is met only at ``LANES`` = 2.
-     - Verilator lint and a synthesis at ``LANES`` = 1. No bench run, because the bench and
-       the model's vectors are written for two lanes.
+     - Verilator lint and a synthesis at ``LANES`` = 1, and ``make bench-lanes1``: the bench
+       at one lane under Verilator on single-lane vectors from the model (smoke, modes,
+       random, backpressure with the slot gap, BIST, the three reset runs and shift).
    * - R3-4
      - With cell slots holding blocks j-3 to j, block j+1 waits complete in one bit slot and
        block j+2 is still received into the other. The plan's "``enc_tready`` is low at the
