@@ -951,7 +951,7 @@ The core clock ``clk`` runs at 140 MHz (7.142 ns in the SDC). ``pclk`` runs the 
      - group-3 test gate
    * - capture
      - 1
-     - timed
+     - 0
      - 50 MHz tester clock (20 ns)
      - group-3 test gate
 

@@ -56,7 +56,7 @@ block's flat timing.
 | Reference model | model/, 120 pytest tests pass |
 | RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead; the layout lags it (see RTL freeze) |
 | Bench | 12 runs pass on the RTL; coverage and mutants above their bars; run r14's netlists pass on its RTL |
-| Flow | synthesis to GDS inside a fixed outline: fenced channels with the bank pins' hold buffers kept in them, a buffer at each channel's mouth on shared nets, wire estimates with sign-off's corner scaling, a tree with a hand-balanced APB test clock and a scan-mode hold repair, narrow rail via stacks, a global route that must end without overflow, repair at global route, fill without decap cells |
+| Flow | synthesis to GDS inside a fixed outline: cell banks paired by parity, fenced channels with the bank pins' hold buffers kept in them, a buffer at each channel's mouth on shared nets, wire estimates with sign-off's corner scaling, a tree with a hand-balanced APB test clock and a scan-mode hold repair, narrow rail via stacks, a global route that must end without overflow, repair at global route, fill without decap cells, and a post-route ECO stage on the extracted wires (design rules, setup, hold, antennas, incremental route) |
 | Own checks | floorplan and scan targets, scan shift, memory BIST and four-state reset on the final netlist, clock report on corner parasitics, well spacing of the back-to-back cell banks |
 | Hand-off views | `make views`: GDS, LEF abstract with the TopMetal1 supply pins, netlists, SPEF per corner with that corner's RC, Liberty per corner in a session each (and shift views), SDC per mode, traced scan chains with the shift protocol, IR results of both workloads, a TopMetal2 check; doc/integration.rst |
 | Sign-off | a full run on run r14's layout, open on the items in signoff/pending; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
@@ -98,7 +98,9 @@ and keeps the 16 SRAMs.
   banks; `make bank-wells` runs the kit's well rules on the back-to-back cell banks of the
   real layout.
 - At `LANES` = 1 the block keeps two cell slots, so a block of a lower modulation after a
-  higher one still makes the output wait there. No bench run covers `LANES` = 1.
+  higher one still makes the output wait there. `make bench-lanes1` runs nine bench runs at
+  `LANES` = 1 on single-lane vectors from the model (Verilator, not sign-off's simulator); the
+  workload, mixed, bad-header, TI-boundary and large-index runs have no single-lane vectors.
 
 ## Using the repository
 
@@ -112,7 +114,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's tests, `signoff run signoff/yacuiba_bicm.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with the floorplan and scan check, scan shift and reset on the
+the bench at `LANES` = 1 (`make bench-lanes1`), the flow through placement with the floorplan and scan check, scan shift and reset on the
 placed netlist, and `signoff run --early` on the placed database. The routed flow and the full
 sign-off take about two hours on eight threads and are not part of CI. Other targets:
 
@@ -126,12 +128,13 @@ sign-off take about two hours on eight threads and are not part of CI. Other tar
 | `make ir-place`, `make grt-place` | static drop and global-route overflow of the repaired placement |
 | `make scan-sim`, `make mbist-sim`, `make reset-sim` | netlist simulations of scan shift, memory BIST and reset (`RESULTS=` a results folder) |
 | `make clock-report` | insertion, skew and clock slew in every mode and corner after the clock tree |
-| `make cts`, `make route`, `make final` | clock tree with the scan-mode hold repair (`make scan-hold`), global route with repair, detailed route with fill, final database and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock tree with the scan-mode hold repair (`make scan-hold`), global route with repair, detailed route with fill, the post-route ECO on the extracted wires, final database and GDS |
 | `make routed-picture` | draws the final GDS with the kit's layer colours |
 | `make views` | hand-off views from the final database into build/views (`RESULTS=`, `VIEWS_DIR=`; `make views-self-test` shows the abstract and TopMetal2 checks failing on bad inputs) |
 | `make signoff` | rebuilds to GDS, runs `signoff` in full on the sustained 256-QAM workload and on power and drop for the shift workload, then every own check (`FLOW_WORK=` a build folder, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | floorplan and scan targets, scan shift, memory BIST and reset on the final netlist, the clock report on extracted parasitics, and `make bank-wells` |
 | `make bank-wells` | the kit's well rules on flat windows round each back-to-back cell-bank pair of the final GDS (`make bank-wells-self-test` shows a pair without well taps failing) |
+| `make bench-lanes1` | the bench at `LANES` = 1 under Verilator on single-lane vectors from the model (`make vectors-lanes1` writes them, `make bench-lanes1-self-test` shows it failing on corrupted vectors) |
 | `make writer-test` | `pair_writer` alone on random blocks against random bank reads, checking cell 0's pair and the writes of every block (`make writer-test-self-test` shows it failing on a wrong rule) |
 
 Every stage of `make final` writes its database, and reruns only when the content of its
