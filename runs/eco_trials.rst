@@ -75,3 +75,48 @@ iterations and caused most of the extra shorts. Clock-pin slew is untouched, and
 capture hold on ``request_sync.first_stage`` is not seen by the functional constraints. DRC,
 LVS and the kit's stricter antenna deck were not run on the result. Run r14's converged route
 (runs/r11_r15_pin_timing_and_bank_registers.rst) is the better start for the next trial.
+
+Trial e2 on run r14's route
+---------------------------
+
+Trial e2 ran the same stage on run r14's converged route (commit 10e67fc, 0 router violations),
+with run r14's constraints, on four threads. The scripts differed from the e1 ones only in the
+typical corner added to the wire estimates. Extraction and report took about a minute a side,
+the repairs about a minute, and the two detailed routes 18 and 12.5 minutes::
+
+    ECO: timing of 5_route.odb     worst slack max -0.998   tns max -8.35   worst slack min 0.023
+    [INFO RSZ-0038] Inserted 101 buffers in 128 nets.
+    [INFO RSZ-0032] Inserted 138 hold buffers.
+    [INFO GRT-0012] Found 396 antenna violations.
+    [INFO GRT-0015] Inserted 768 diodes.
+    ECO: detailed route took 1060 s           (10,117 -> 0 violations in six iterations)
+    [INFO GRT-0012] Found 30 antenna violations.
+    ECO: second antenna repair took 751 s     (2,286 -> 1 violation in five iterations)
+    ECO: timing of 5_4_eco.odb     worst slack max -0.292   tns max -0.70    worst slack min 0.076
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage's own extraction, slow corner)
+     - Run r14
+     - After the ECO
+   * - Setup, flow constraints
+     - -0.998 ns (TNS -8.35 ns)
+     - -0.292 ns (TNS -0.70 ns)
+   * - Hold
+     - +0.023 ns
+     - +0.076 ns
+   * - Slew and capacitance misses
+     - 73 and 46
+     - 8 and 0
+   * - Antenna nets (check_antennas)
+     - 396 (global route's count)
+     - 6
+   * - Router violations
+     - 0
+     - 1
+
+The repair estimated -0.089 ns and the extraction read -0.292 ns, the same gap as in trial e1.
+The second antenna round's route ran only five iterations and left one violation. The stage
+went into the flow with twelve iterations in both routes and a 0.2 ns setup margin for that
+gap (``make eco``). Sign-off was not run on trial e2's database.
