@@ -1061,7 +1061,7 @@ leave the bypass untimed.
      - ``clk``
      - func
      - 1.0
-     - ``clk`` pin
+     - mean register arrival
 
 Minimum delays are 0 ns. Setup uncertainty is 0.2 ns and hold uncertainty 50 ps. Every
 crossing between ``pclk`` and ``clk`` is a toggle handshake through ``sync_2ff`` with its data

@@ -31,14 +31,12 @@ sdc = ["flow/constraints/shift.sdc"]
 name = "capture"
 sdc = ["flow/constraints/capture.sdc"]
 
-# Scan data pins in functional mode: the chip holds them idle, so a short budget serves,
-# counted from the clk pin as in the scan modes
+# Scan data pins in functional mode: the chip holds them idle, so a short budget serves
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
-against = "pin"
 
 # Memories
 [[macro]]

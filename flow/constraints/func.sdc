@@ -21,13 +21,9 @@ set apb_arrival [at_mean_arrival pclk]
 source [file join $constraints interfaces.tcl]
 
 # Time the idle scan data pins with a short budget, since the chip holds them in this mode
-# The budget counts from the clk pin, as the tester's does in the scan modes. Counted from the
-# registers' mean clock arrival, it left no room for the delay cells that hold in shift needs
-# at the chain heads (run r14: -0.43 ns at scan_in[6] through seven dlygate4sd3 at the slow
-# corner).
-set_input_delay -clock clk -max 1.0 $scan_inputs
-set_input_delay -clock clk -min 0.0 $scan_inputs
-set_output_delay -clock clk -max 1.0 $scan_outputs
-set_output_delay -clock clk -min 0.0 $scan_outputs
+set_input_delay {*}$core_arrival -max 1.0 $scan_inputs
+set_input_delay {*}$core_arrival -min 0.0 $scan_inputs
+set_output_delay {*}$core_arrival -max 1.0 $scan_outputs
+set_output_delay {*}$core_arrival -min 0.0 $scan_outputs
 
 source [file join $constraints crossings.tcl]
