@@ -124,11 +124,10 @@ slots with write-ahead, a later change of the architecture for mixed traffic.
      - Scan port delays against the mean register arrival hide 2.7 ns of insertion, so
        ``scan_in`` hold and ``scan_out`` valid time pass in timing but fail on the tester.
      - high
-     - Open and listed. The flow's own SDC times ``scan_*`` against the ``clk`` pin, so the
-       flow repairs the input hold. The sign-off SDCs keep the specification's budgets
-       against the mean register arrival, because the locked limits give them that way and
-       the project cannot restate a locked budget against the pin.
-     - flow SDC hold repair, scan shift simulation on the final netlist
+     - Fixed. The locked limits now time ``scan_*``, ``rst_n`` and ``presetn`` in shift and
+       capture from the ``clk`` pin, and so do the shift and capture SDCs. The flow repairs
+       the hold that this opens after the tree, on those constraints (``flow/scan_hold.tcl``).
+     - sign-off slack in shift and capture, scan shift simulation on the final netlist
    * - R2-4
      - ``fb_req`` could mean a block or a group, and requests past a block's end were
        undefined, so cells could come late or be lost.
@@ -221,8 +220,5 @@ slots with write-ahead, a later change of the architecture for mixed traffic.
        block 2 to block 10's first group, which covers blocks 2 to 9.
      - shift-group balance from synthesis, tb run ``mixed``
 
-R2-3 is open. The sign-off timing of the scan pins in shift and capture still counts from the
-mean register arrival, so a hold miss at the first scan flop would show only in the flow's own
-timing and in the scan simulation. Mixed traffic (DR-5, R2-2) runs at one cell per lane per
-clock at ``LANES`` = 2. At ``LANES`` = 1 a change to a lower modulation still makes the output
+Mixed traffic (DR-5, R2-2) runs at one cell per lane per clock at ``LANES`` = 2. At ``LANES`` = 1 a change to a lower modulation still makes the output
 wait.
