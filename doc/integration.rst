@@ -11,19 +11,18 @@ clock, and the tester reaches it through 16 scan chains and a memory BIST. The f
 budgets behind it are in the specification, and what you see at the ports and registers is in
 the interface specification.
 
-The block is not signed off yet. Its layout figures below come from run r14, the latest routed
-layout with a full set of views, built from commit 10e67fc with the RTL of commit ebe422c.
-Run r14 has two cell slots, pairs the cell banks by half in their channels and has no
-post-route ECO stage. The present commit has four cell slots, pairs the banks by parity and
-repairs the routed design in ``make eco`` before the final stage, so a layout built from it
-will replace run r14's figures. ``make views`` writes every view again from the committed
-files, and each figure names the run that gave it.
+The block is not signed off. Its layout figures below come from run r19, the release layout,
+which ``make signoff`` built from a clean checkout of commit 6bb81cc with the RTL of commit
+756c4fe. Run r19 has four cell slots, pairs the cell banks by parity in their channels and
+repairs the routed design in the post-route ECO stage (``make eco``) before the final stage.
+``make views`` writes every view again from the committed files, and each figure names the run
+that gave it.
 
 Outline and pins
 ----------------
 
 The abstract (``yacuiba_bicm.lef``) is a ``CLASS BLOCK`` macro of 2571.84 x 1617.84 um in run
-r14. Its signal pins sit on the edges that face their partners.
+r19. Its signal pins sit on the edges that face their partners.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +68,7 @@ Power
 
 The chip feeds the block from its TopMetal2 at five taps per rail along the north edge. Each
 tap is a TopMetal1 pin of 14.7 x 10 um at the die's north edge, and you land TopVia2 on it. The
-tap centres of run r14 are given below (y = 1612.84 um for all).
+tap centres of run r19 are given below (y = 1612.84 um for all).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +83,7 @@ tap centres of run r14 are given below (y = 1612.84 um for all).
 Inside the block, the grid runs from the taps down through vertical TopMetal1 straps, horizontal
 Metal5 straps across the whole core and the macros, and Metal1 rails. The block draws no shape
 on TopMetal2 or TopVia2. ``make views`` measures this on the GDS with
-``scripts/check_topmetal2.py``, which found none in run r14. TopMetal2 and its rules, among them
+``scripts/check_topmetal2.py``, which found none in run r19. TopMetal2 and its rules, among them
 the kit's TM2.bR spacing of wide parallel lines, are therefore yours alone.
 
 The specification allows a static drop of 2% of 1.08 V per rail at 1.25 times the workload's
@@ -92,7 +91,7 @@ power, at the slow corner, from the ten taps down. The drop in your TopMetal2 ad
 belongs to the chip's budget. Static drop is linear in current, so the figure at 1.25 times the
 power is the measured drop times 1.25.
 
-.. list-table:: Static drop per rail, slow corner, run r14
+.. list-table:: Static drop per rail, slow corner, run r19
    :header-rows: 1
 
    * - Workload
@@ -103,44 +102,44 @@ power is the measured drop times 1.25.
      - At 1.25 x power (%)
      - Sign-off run
    * - sustained 256-QAM
-     - 110.70
+     - 97.65
      - ``VDD``
-     - 10.00
-     - 0.928
-     - 1.160
+     - 8.86
+     - 0.821
+     - 1.026
      - yacuiba_bicm-func
    * - sustained 256-QAM
-     - 110.70
+     - 97.65
      - ``VSS``
-     - 10.30
-     - 0.955
-     - 1.193
+     - 10.80
+     - 0.995
+     - 1.244
      - yacuiba_bicm-func
    * - shift with random fill
-     - 16.75
+     - 17.70
      - ``VDD``
-     - 1.79
-     - 0.166
-     - 0.208
+     - 1.82
+     - 0.169
+     - 0.211
      - yacuiba_bicm-shift
    * - shift with random fill
-     - 16.75
+     - 17.70
      - ``VSS``
-     - 1.80
-     - 0.167
-     - 0.208
+     - 1.93
+     - 0.179
+     - 0.223
      - yacuiba_bicm-shift
 
-Each figure is from the ``ir`` check of the named sign-off run of run r14, which feeds each rail
+Each figure is from the ``ir`` check of the named sign-off run of run r19, which feeds each rail
 at its five taps. ``make views`` collects them into ``ir/ir_summary.txt`` and draws a drop map
 of each rail (``ir/ir_func_VDD.png`` and so on, the worst drop in each 8 um square from blue at
-the least to red at the most). In the 256-QAM workload the worst drop lies at the east edge of
-the centre, at the mouth of one of lane 0's cell-bank channels (near x = 1750 um,
-y = 527 um). In shift it lies among the clock buffers of the south strip (near x = 1190 um,
-y = 70 um). Both places are far from the taps on the north edge.
-
-Run r14 carries the two-slot RTL, in which a lane reads its cell bank for every pair. The
-four-slot RTL reads each row once, so its power and drop differ and are not measured yet.
+the least to red at the most). In the 256-QAM workload the worst ``VDD`` drop lies at the east
+edge of the centre, at the mouth of lane 0's odd-row cell-bank channel (near x = 1760 um,
+y = 515 um). The worst ``VSS`` drop lies at the west edge of the centre, at the mouth of the
+channel of bit banks 2 and 3 (near x = 729 um, y = 586 um). In shift the worst ``VDD`` drop lies
+among the clock buffers of the south strip (near x = 1194 um, y = 69 um), and the worst ``VSS``
+drop at the west edge of the centre beside bit bank 0 (near x = 729 um, y = 125 um). All four
+places are far from the taps on the north edge.
 
 Clocks
 ------
@@ -155,7 +154,7 @@ builder's tree must be balanced to that arrival to keep the budgets of the speci
 table gives the insertion from each clock pin to the registers and SRAM clock pins, and the
 skew among them.
 
-.. list-table:: Insertion and skew, run r14
+.. list-table:: Insertion and skew, run r19
    :header-rows: 1
 
    * - Clock
@@ -166,46 +165,48 @@ skew among them.
    * - ``clk``
      - func
      - slow
-     - 2.486 / 3.048 / 3.402
-     - 0.916
+     - 2.647 / 3.391 / 3.888
+     - 1.241
    * - ``clk``
      - func
      - fast
-     - 1.145 / 1.368 / 1.561
-     - 0.417
+     - 1.219 / 1.501 / 1.762
+     - 0.543
    * - ``clk``
      - shift, capture
      - slow
-     - 2.486 / 3.050 / 3.568
-     - 1.082
+     - 2.647 / 3.392 / 3.888
+     - 1.241
    * - ``clk``
      - shift, capture
      - fast
-     - 1.145 / 1.368 / 1.561
-     - 0.417
+     - 1.219 / 1.501 / 1.762
+     - 0.543
    * - ``pclk``
      - func
      - slow
-     - 1.209 / 1.455 / 1.742
-     - 0.533
+     - 1.040 / 1.280 / 1.561
+     - 0.522
    * - ``pclk``
      - func
      - fast
-     - 0.472 / 0.583 / 0.708
-     - 0.236
+     - 0.423 / 0.530 / 0.653
+     - 0.230
 
-These are the figures of ``scripts/clock_report.py`` on run r14's final database with the SPEF
-views of each corner (``make clock-report CLOCK_ODB=6_final.odb`` with ``SPEF_SLOW`` and
-``SPEF_FAST`` set). Capture reads as shift, because the same tree clocks both. At the slow
-corner ``clk`` misses the specification's 3.0 ns insertion and 0.6 ns skew, in function and
-further in shift and capture. The fast corner and ``pclk`` are within both. Run r14's tree is
-therefore not the one to balance the chip's tree against.
+These are the figures of ``scripts/clock_report.py`` in the own checks of run r19, on its final
+database with the SPEF of each corner (``make clock-report CLOCK_ODB=6_final.odb`` with
+``SPEF_SLOW`` and ``SPEF_FAST`` set). Capture reads as shift, because the same tree clocks both,
+and function differs from them by 1 ps at most. At the slow corner ``clk`` misses the
+specification's 3.0 ns insertion and 0.6 ns skew in every mode, with 3.888 ns and 1.241 ns. The
+fast corner and ``pclk`` are within both. The frame builder's tree must therefore be balanced to
+run r19's mean arrival, 3.391 ns at the slow corner and 1.501 ns at the fast one, and not to the
+3.0 ns cap.
 
 The Liberty views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. The table gives the earliest and the latest arc over rising and falling edges. The shift
 views carry the same ``clk`` arcs as the functional ones.
 
-.. list-table:: Clock tree arcs of the functional Liberty views, run r14
+.. list-table:: Clock tree arcs of the functional Liberty views, run r19
    :header-rows: 1
 
    * - Clock
@@ -214,32 +215,34 @@ views carry the same ``clk`` arcs as the functional ones.
      - Latest register (ns)
    * - ``clk``
      - slow
-     - 2.150
-     - 3.393
+     - 2.296
+     - 3.885
    * - ``clk``
      - typical
-     - 1.435
-     - 2.209
+     - 1.532
+     - 2.528
    * - ``clk``
      - fast
-     - 1.011
-     - 1.511
+     - 1.082
+     - 1.728
    * - ``pclk``
      - slow
-     - 1.074
-     - 1.592
+     - 0.942
+     - 1.431
    * - ``pclk``
      - typical
-     - 0.652
-     - 0.995
+     - 0.586
+     - 0.902
    * - ``pclk``
      - fast
-     - 0.424
-     - 0.648
+     - 0.384
+     - 0.598
 
-The arcs differ from the clock report, most at the earliest ``clk`` arrival at the slow corner
-(2.150 ns against 2.486 ns) and at the latest one in shift (3.393 ns against 3.568 ns). The
-cause of that difference was not found. The clock report covers no typical corner.
+The latest ``clk`` arc at the slow corner is close to the clock report's latest register
+(3.885 ns against 3.888 ns). The other arcs lie below the clock report, most at the earliest
+``clk`` register (2.296 ns against 2.647 ns at the slow corner, 1.082 ns against 1.219 ns at the
+fast one), and the ``pclk`` arcs by up to 0.13 ns. The cause of that difference was not found.
+The clock report covers no typical corner.
 
 Reset
 -----
@@ -279,12 +282,12 @@ Traffic resumes with every buffer empty if ``CTRL.enable`` is 1.
 Scan test
 ---------
 
-The block has 16 chains in four shift groups, with 8,136 scan flops in run r14. Chain n runs
+The block has 16 chains in four shift groups, with 8,491 scan flops in run r19. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]`` and belongs to group n div 4. Each group is clocked on
 every fourth ``clk`` edge in turn, so no two groups shift together and the tester's supply
 current stays low.
 
-.. list-table:: Chains of run r14
+.. list-table:: Chains of run r19
    :header-rows: 1
 
    * - Group
@@ -292,16 +295,16 @@ current stays low.
      - Lengths
    * - 0
      - 0 to 3
-     - 518, 519, 518, 519
+     - 552, 553, 553, 553
    * - 1
      - 4 to 7
-     - 512, 512, 512, 512
+     - 513, 514, 514, 514
    * - 2
      - 8 to 11
-     - 484, 484, 484, 485
+     - 528, 528, 528, 529
    * - 3
      - 12 to 15
-     - 519, 519, 519, 520
+     - 528, 528, 528, 528
 
 ``yacuiba_bicm_chains.txt`` lists each chain's registers in order from ``scan_in`` to
 ``scan_out``, with the protocol below, and ``yacuiba_bicm_scanchains.def`` gives the same
@@ -320,7 +323,7 @@ Shift
 #. Before each edge, present the next bit on the ``scan_in`` pins of the group that the edge
    clocks, and read that group's ``scan_out`` pins. The bit on ``scan_out`` is the last
    register's.
-#. A full load takes the longest chain's length times four edges, 2080 tester cycles in run r14.
+#. A full load takes the longest chain's length times four edges, 2212 tester cycles in run r19.
 
 Capture
 ~~~~~~~
@@ -344,26 +347,26 @@ insertion later. The flow therefore repairs hold in each scan mode after the clo
 mode's own constraints, and adds the delay that the scan data and the reset bypass need. The
 shift Liberty views give the block's side of this.
 
-.. list-table:: Scan pins against the ``clk`` pin, shift Liberty views of run r14
+.. list-table:: Scan pins against the ``clk`` pin, shift Liberty views of run r19
    :header-rows: 1
 
    * - Figure
      - Slow (ns)
      - Fast (ns)
    * - ``scan_in`` setup, worst chain
-     - 2.96
-     - 1.06
+     - 3.07
+     - 1.12
    * - ``scan_in`` hold, worst chain
-     - -1.60
-     - -0.62
+     - -1.06
+     - -0.42
    * - ``clk`` to ``scan_out`` at 1 fF, earliest to latest
-     - 3.16 to 5.18
-     - 1.43 to 2.10
+     - 3.34 to 5.08
+     - 1.45 to 2.13
 
-With the shift SDC view on run r14's database and SPEF views, every tester pin meets its
+With the shift SDC view on run r19's database and SPEF views, every tester pin meets its
 budget, the release of ``rst_n`` and ``presetn`` included. Capture gives the same figures.
 
-.. list-table:: Worst slack in shift against the ``clk`` pin, run r14
+.. list-table:: Worst slack in shift against the ``clk`` pin, run r19
    :header-rows: 1
 
    * - Pins
@@ -372,36 +375,37 @@ budget, the release of ``rst_n`` and ``presetn`` included. Capture gives the sam
      - Setup or recovery, fast (ns)
      - Hold or removal, fast (ns)
    * - ``scan_in``
-     - 8.44
-     - 1.40
-     - 10.55
-     - 0.44
+     - 8.26
+     - 1.23
+     - 10.51
+     - 0.36
    * - ``scan_out``
-     - 5.95
-     - 3.35
-     - 9.46
-     - 1.39
+     - 6.20
+     - 3.27
+     - 9.48
+     - 1.37
    * - ``rst_n``
-     - 1.26
-     - 0.91
-     - 8.36
-     - 0.25
+     - 3.68
+     - 1.46
+     - 9.04
+     - 0.36
    * - ``presetn``
-     - 9.75
-     - 1.25
-     - 10.90
-     - 0.54
+     - 9.25
+     - 1.66
+     - 10.71
+     - 0.69
 
-``rst_n`` has the least margin. In scan mode the bypass carries it to every register, which
-leaves 1.26 ns of recovery at the slow corner, and its removal at the core reset synchroniser
-keeps 0.25 ns at the fast corner.
+The least margin is hold at the fast corner, 0.36 ns both from ``scan_in[15]`` to the first
+register of chain 15 and from ``rst_n`` to the first stage of the synchroniser that carries the
+core's reset flag to the APB registers. In scan mode the bypass carries ``rst_n`` to every
+register, which leaves 3.68 ns of recovery at the slow corner.
 
 Timing views
 ------------
 
 ``make views RESULTS=<results folder>`` writes every view of a routed database into
 ``build/views``, each in an OpenROAD session of its own. The views listed here were made from
-run r14.
+run r19.
 
 .. list-table::
    :header-rows: 1
@@ -442,42 +446,87 @@ the technology (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm). The ki
 nominal rules file, so the slow and fast views scale the capacitance by 1.12 and 0.88 in their
 ``*C_UNIT`` line and keep the extracted resistance. Your reader must honour a ``*C_UNIT`` other
 than 1. ``make views-spef-compare VIEWS_SIGNOFF_FUNC=<sign-off run>`` found the three views of
-run r14 equal to sign-off's parasitics but for the date line.
+run r19 equal to sign-off's parasitics but for the date line.
 
 The functional SDC counts the delays of the encoder, frame builder and APB ports from a
 register near the mean clock arrival (``-reference_pin``), so it can be read only with the
-block's netlist and SPEF. It counts the idle scan data pins from the ``clk`` pin with a 1.0 ns
-budget, since the chip holds them in function. The shift and capture SDCs count the tester pins
-from the ``clk`` pin, as the specification's limits do, and the other ports from the mean
-arrival.
+block's netlist and SPEF. The idle scan data pins count from the ``clk`` reference register
+too, with a 1.0 ns budget, since the chip holds them in function. The shift and capture SDCs count the
+tester pins from the ``clk`` pin with the 8.0 ns budget, as the specification's limits do, and
+the other ports from the mean arrival.
 
-``make views`` writes the constraints of the checkout that it runs in. Run r14's views carry
-those of its own commit, in which the functional SDC still counted the idle scan pins from the
-mean arrival and bounded the held APB request word at 7.0 ns. The present constraints count
-those pins from the ``clk`` pin and bound the request word at 14.0 ns, because the core reads it
-only at the third ``clk`` edge after the synchroniser's first stage takes its toggle.
+The held APB request word is bounded at 14.0 ns (``set_max_delay -ignore_clock_latency``),
+because the core reads it only at the third ``clk`` edge after the synchroniser's first stage
+takes its toggle.
 
 Known limits
 ------------
 
-* Run r14 is not signed off. Its sign-off run yacuiba_bicm-func reads a setup miss of
-  0.998 ns at the slow corner on 35 endpoints (TNS -8.54 ns). The worst paths are the held APB
-  request word under run r14's 7.0 ns bound, the mode-table lookup from
-  ``control.mode_channel`` to ``registers.mode_entry`` (-0.72 ns), and the idle ``scan_in``
-  pins in function (-0.43 ns), which the present constraints count from the ``clk`` pin. Run
-  r14 was not timed with the present constraints. Hold, recovery and removal are met in every
-  mode and corner.
-* Run r14's route has no violation and passes DRC and LVS, but 388 nets break an antenna rule,
-  since it predates the post-route ECO stage. 73 pins exceed the slew limit at the slow corner
-  (worst 6.98 ns at a mouth buffer of a shared net), one clock buffer drives 32 loads, and in
-  shift and capture one net carries 1,094 fF. The README lists every open item.
-* Run r14's clock tree misses the insertion and skew limits at the slow corner (see Clocks),
-  and 43 of its 8,138 register clock pins exceed the 150 ps clock slew limit at the typical
-  corner (worst 422 ps).
+Run r19 is not signed off. Its sign-off run yacuiba_bicm-func ends in ``SIGNOFF FAIL``, because
+the clocks check fails, and the slack, electrical, antenna and rtl checks are open. The own
+clock report fails as well. The table lists every failing item.
+
+.. list-table:: Failing sign-off items and own checks, run r19
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Check
+     - Item
+     - Figure
+     - Limit
+   * - slack
+     - setup, function, slow corner
+     - -0.954 ns, on 21 of 19,927 endpoints (TNS -7.80 ns)
+     - 0 ns
+   * - clocks
+     - skew at the port registers, shift and capture, slow corner
+     - 0.702 ns (``control.reading_slot``, 1 of 4,932 port registers)
+     - 0.6 ns
+   * - clocks
+     - slew at register clock pins, typical corner, every mode
+     - 215.52 ps (22 of 8,493 pins)
+     - 150 ps
+   * - electrical
+     - capacitance, slow corner, every mode
+     - 64.6 fF (``bit_bank[0].bank.macro/B_DOUT[10]``)
+     - 64 fF
+   * - electrical
+     - fanout, every mode and corner
+     - 16 at three pins, among them the clock buffers ``clkbuf_0__35188_`` and
+       ``clkbuf_0__35189_``
+     - 8
+   * - antenna
+     - nets
+     - 3 nets (worst ratio 495.53 on Metal3)
+     - 200
+   * - rtl
+     - final netlist against the RTL over random cycles
+     - ``fb_avail``, 1,784 of 8,899 register next states, 392 of 4,720 macro inputs
+     - no difference
+   * - own clock report
+     - ``clk`` insertion and skew, slow corner, every mode
+     - 3.888 ns and 1.241 ns
+     - 3.0 ns and 0.6 ns
+
+* Fifteen of the setup misses are the first registers of chains 0 to 14, reached from
+  ``scan_in`` through the delay cells that hold in shift needs at the chain heads. The
+  functional budget of the idle scan pins counts from the mean register arrival, so those cells
+  cost setup in function (worst -0.954 ns from ``scan_in[7]``). The other six are ``enc_tvalid``
+  into two clock gates and the ``enc_tready`` register (worst -0.195 ns), and the lanes' read
+  data from the cell banks into the lane readers (worst -0.084 ns). Hold, recovery and removal
+  are met in every mode and corner.
+* The rtl check finds its differences over random cycles, while the equivalence check and the
+  testbench on the final netlist pass.
+* The route has no violation, no short and no open, and the GDS passes DRC and LVS. Sign-off ran
+  the kit's main layout rules only, because the block has over 10,000 cells, and did not check
+  density.
+* The own checks on run r19's final database pass otherwise: the floorplan and scan targets,
+  scan shift through all 16 chains, memory BIST and the four-state reset on the final netlist,
+  and the well rules of the back-to-back cell banks.
 * ``scan_en`` is held constant in every mode's constraints and is not timed.
 * At ``LANES`` = 2 the block writes up to two blocks ahead into four cell slots, and
-  alternating 256-QAM and QPSK blocks give 999 cells per lane per 1000 clocks in bench run
-  ``mixed``. A QPSK block still waits when nothing could be written ahead of it, as the first
-  one does and one that follows a run of 256-QAM blocks. At ``LANES`` = 1 the block keeps two cell slots, so
-  every block of a lower modulation after a higher one makes the output wait. Run r14's layout
-  carries the two-slot RTL, on which run ``mixed`` reads 723.
+  alternating 256-QAM and QPSK blocks give 999 cells per lane per 1000 clocks on the RTL in
+  bench run ``mixed`` (sign-off bench of run r19). A QPSK block still waits when nothing could be written
+  ahead of it, as the first one does and one that follows a run of 256-QAM blocks. At
+  ``LANES`` = 1 the block keeps two cell slots, so every block of a lower modulation after a
+  higher one makes the output wait.
