@@ -162,6 +162,42 @@ final report and sign-off side by side.
      - 941 (thirty iterations)
      - not routed
      - not read
+   * - r16, r16_r19_parity_pairs_eco_release.rst
+     - 756c4fe
+     - run r15's synthesis with the cell banks paired by parity, to the routed database
+     - not read
+     - not read
+     - not read
+     - 0 (thirty iterations)
+     - 0 router violations after twelve iterations
+     - not read
+   * - r17, r16_r19_parity_pairs_eco_release.rst
+     - 756c4fe
+     - clean build of commit cb89c4f without the ECO stage; stopped in sign-off
+     - not read
+     - not read
+     - not read
+     - 0 (thirty iterations)
+     - 0 router violations; 260 antenna nets
+     - not read
+   * - r18, r16_r19_parity_pairs_eco_release.rst
+     - 756c4fe
+     - clean build of commit b2f9e89 with the ECO stage, full sign-off (lock failed on a toml key)
+     - ECO extraction -0.205 ns, sign-off -0.195 ns (func)
+     - -0.65 ns (sign-off)
+     - +0.075 ns (fast)
+     - 0 (thirty iterations)
+     - 0 router violations; DRC and LVS clean; 3 antenna nets
+     - 1,108,656 um2 (sign-off, with repairs)
+   * - r19, r16_r19_parity_pairs_eco_release.rst
+     - 756c4fe
+     - release 1.0: clean build of commit 6bb81cc, full sign-off with its record
+     - ECO extraction -0.205 ns (scan pins from the pin), flow final report -0.016 ns, sign-off -0.954 ns (func)
+     - -7.80 ns (sign-off)
+     - +0.038 ns (output, func fast)
+     - 0 (thirty iterations)
+     - 0 router violations; DRC and LVS clean; 3 antenna nets
+     - 1,108,656 um2 (sign-off, with repairs)
    * - c1 to c3, clock_tree_trials.rst
      - bc19283
      - designed clock trunk on run r10's placement, tree and global route only
@@ -179,4 +215,13 @@ final report and sign-off side by side.
      - -0.023 ns (shift, fast)
      - not read
      - 414 shorts
+     - not read
+   * - e2, eco_trials.rst
+     - ebe422c
+     - post-route ECO stage on run r14's route, the stage's own extraction
+     - -0.292 ns (ECO extraction, r14's constraints)
+     - -0.70 ns
+     - +0.076 ns
+     - not read
+     - 1 router violation
      - not read

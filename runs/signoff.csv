@@ -1,10 +1,10 @@
 name,figure,value
 yacuiba_bicm-func,bench_cell_rate_permille,997
 yacuiba_bicm-func,bench_cycles,14070
-yacuiba_bicm-func,bench_gap_blocks_taken,4
-yacuiba_bicm-func,bench_mixed_rate_permille,723
-yacuiba_bicm-func,bench_mixed_wait_max_clocks,1975
-yacuiba_bicm-func,bench_random_rate_permille,858
+yacuiba_bicm-func,bench_gap_blocks_taken,6
+yacuiba_bicm-func,bench_mixed_rate_permille,999
+yacuiba_bicm-func,bench_mixed_wait_max_clocks,0
+yacuiba_bicm-func,bench_random_rate_permille,999
 yacuiba_bicm-func,bench_rate_qam16_permille,1000
 yacuiba_bicm-func,bench_rate_qam256_permille,999
 yacuiba_bicm-func,bench_rate_qam64_permille,1000
@@ -13,16 +13,16 @@ yacuiba_bicm-func,bench_shift_end_ns,60614
 yacuiba_bicm-func,bench_shift_start_ns,614
 yacuiba_bicm-func,bench_steady_end_ns,93696
 yacuiba_bicm-func,bench_steady_start_ns,28425
-yacuiba_bicm-func,cell_area_um2,1.05808e+06
+yacuiba_bicm-func,cell_area_um2,1.10866e+06
 yacuiba_bicm-func,core_area_um2,4.07034e+06
 yacuiba_bicm-func,die_area_um2,4.16083e+06
-yacuiba_bicm-func,excepted_endpoints,2042
+yacuiba_bicm-func,excepted_endpoints,2036
 yacuiba_bicm-func,exceptions,20
-yacuiba_bicm-func,hold_slack_ns,0.02337
-yacuiba_bicm-func,max_delays_ns,7
+yacuiba_bicm-func,hold_slack_ns,0.038045
+yacuiba_bicm-func,max_delays_ns,21
 yacuiba_bicm-func,period_ns,7.142
-yacuiba_bicm-func,power_mw,110.694
-yacuiba_bicm-func,setup_slack_ns,-0.998301
-yacuiba_bicm-func,synth_cells,43314
-yacuiba_bicm-func,timed_endpoints,66964
-yacuiba_bicm-func,wire_length_um,5.06988e+06
+yacuiba_bicm-func,power_mw,97.6467
+yacuiba_bicm-func,setup_slack_ns,-0.953866
+yacuiba_bicm-func,synth_cells,45205
+yacuiba_bicm-func,timed_endpoints,69146
+yacuiba_bicm-func,wire_length_um,5.32963e+06
