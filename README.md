@@ -120,6 +120,10 @@ Each item below is a row of signoff/pending or an own check that fails on run r1
   left out for a block over 10,000 cells, as at a release. It does not check inside the kit's
   banks; `make bank-wells` runs the kit's well rules on the back-to-back cell banks of the
   real layout.
+- Own checks. The scan-chain trace that the floorplan check and the chain description share
+  (scripts/scan_trace.py) was seen to fail on hand-made broken databases (a forked chain, an
+  open flop output, inverted clock and scan-out paths), but no such case is committed; the
+  floorplan check's committed bad case covers its settings only.
 - At `LANES` = 1 the block keeps two cell slots, so a block of a lower modulation after a
   higher one still makes the output wait there. `make bench-lanes1` runs nine bench runs at
   `LANES` = 1 on single-lane vectors from the model (Verilator, not sign-off's simulator); the
