@@ -135,12 +135,17 @@ route: cts
 	  $(FLOW) do-route && $(STAMP) record route; fi
 
 # Repair the routed design on its extracted wires and route the changed nets again
-# Extraction and its report run in sessions of their own, before and after the repair.
+# The preparation balances the clock leaves and repairs the antennas; the repair then works
+# on the prepared route's extraction. Extraction and its report run in sessions of their
+# own, before and after each.
 ECO_RUN = $(FLOW) run NUM_CORES=$(call CONFIG,NUM_CORES) CORNERS="slow typ fast"
 eco: route
 	@if $(STAMP) check eco; then true; else \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 	    ECO_ODB=5_route.odb ECO_SDC=5_route.sdc ECO_SPEF=5_4_eco_before && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_prepare.tcl RUN_LOG_NAME_STEM=5_4_eco_prep && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_mid \
+	    ECO_ODB=5_4_eco_prep.odb ECO_SDC=5_4_eco_prep.sdc ECO_SPEF=5_4_eco_mid && \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
 	    ECO_ODB=5_4_eco.odb ECO_SDC=5_4_eco.sdc ECO_SPEF=5_4_eco_after && \

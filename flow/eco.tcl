@@ -1,48 +1,15 @@
 # Post-route repair
 
+# The session reads the database that the preparation wrote, with its extracted parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_eco_prep.odb 5_4_eco_prep.sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-set block [ord::get_db_block]
-set reports $::env(REPORTS_DIR)
-set results $::env(RESULTS_DIR)
-set step_start [clock seconds]
-
-# Print the run time of the step that has just ended
-proc step_done {name} {
-  set now [clock seconds]
-  puts [format "ECO: %s took %d s" $name [expr {$now - $::step_start}]]
-  set ::step_start $now
-}
-
-# Read the extracted parasitics of every corner
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/5_4_eco_before_$corner.spef
-}
-
-# Record every cell's master and place and every net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-remove_fillers
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+read_corner_spefs 5_4_eco_mid
+snapshot_design
 
 # Repair design rules, setup and hold on the extracted wires
 # Nets that the repairs change are estimated from placement. With the detailed route as
@@ -78,111 +45,17 @@ puts "ECO: estimated after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Legalise only the new and resized cells
-# Every other cell is locked, so that its wires stay as routed.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalise_changed_cells
 step_done "legalisation"
-
-# Remove the wires of every net whose pins changed or whose cells moved or were resized
-proc unwire_changed_nets {} {
-  set changed [dict create]
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] != $now} {
-      dict set changed $name 1
-    }
-  }
-  set touched 0
-  set unwired 0
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    set redo [expr {![dict exists $::pins_before $name] || [dict get $::pins_before $name] != [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set redo 1
-      }
-    }
-    if {!$redo} {
-      continue
-    }
-    incr touched
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
-    }
-  }
-  puts "ECO: [dict size $changed] cells added, moved or resized, $touched nets changed, $unwired wires removed"
-}
 unwire_changed_nets
-
-# Route the changed nets globally
-# The global route covers only the nets without wires, and the detailed router keeps the
-# wires that are left.
-source [file join [file dirname [info script]] global_route_layers.tcl]
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/congestion_eco.rpt
+route_unwired_globally eco
 step_done "global route"
-
-# Repair antennas with every placed cell locked
-# The repair legalises its diodes inside the tool, and unlocked neighbours were pushed
-# aside with their wires left behind. It removes the wires of each net it repairs, and
-# the router needs as many passes for those as for the first route, so the diodes go in
-# ahead of the detailed route and one route takes both.
-proc repair_antennas_locked {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set repaired [repair_antennas -allow_congestion]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  return $repaired
-}
 repair_antennas_locked
 unwire_changed_nets
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/congestion_eco_antennas.rpt
+route_unwired_globally eco_antennas
 step_done "antenna repair on the global route"
 
-# Route the changed nets in detail
-# The passes stop after the twelfth, as in the flow's detailed route.
-set route_args [list -output_drc $reports/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 12]
-detailed_route {*}$route_args
-step_done "detailed route"
-write_db $results/5_4_eco_route.odb
-
-# Repair the antennas that the detailed wires still break
-# Run r19 left 3 of 27 nets after one such round, so up to three rounds are taken.
-for {set round 1} {$round <= 3} {incr round} {
-  if {![repair_antennas_locked]} break
-  detailed_route {*}$route_args
-  step_done "antenna repair round $round on the detailed route"
-}
-check_antennas -report_file $reports/5_4_eco_antennas.log
-
-# Fill, connect the new cells and write the stage
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $results/5_4_eco.odb
-file copy -force $results/5_route.sdc $results/5_4_eco.sdc
-step_done "fill and write"
+# Run r19 left 3 of 27 nets after one antenna round on the detailed route, so up to three
+# rounds are taken.
+route_in_detail 5_4_eco 3
+write_stage 5_4_eco

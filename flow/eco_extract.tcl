@@ -56,3 +56,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $report
 puts "ECO: report in $report"
+
+# Report the clock's sink spread
+source [file join [file dirname [info script]] clock_sinks.tcl]
+report_clock_spread clk "of $::env(ECO_ODB)"

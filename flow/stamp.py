@@ -73,11 +73,12 @@ STAGES = {
         "results": ["5_1_grt.odb", "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
     },
     "eco": {
-        "scripts": ["flow/eco_extract.tcl", "flow/eco.tcl", "flow/global_route_layers.tcl", "flow/layer_rc.tcl"],
+        "scripts": ["flow/eco_extract.tcl", "flow/eco_common.tcl", "flow/eco_prepare.tcl", "flow/clock_sinks.tcl",
+                    "flow/clock_eco.tcl", "flow/eco.tcl", "flow/global_route_layers.tcl", "flow/layer_rc.tcl"],
         "sources": [],
-        "sections": ["Timing repair", "Global route"],
+        "sections": ["Timing repair", "Global route", "Routed design repair"],
         "upstream": ["route"],
-        "results": ["5_4_eco.odb", "5_4_eco.sdc"],
+        "results": ["5_4_eco_prep.odb", "5_4_eco.odb", "5_4_eco.sdc"],
     },
     "final": {
         "scripts": [],
