@@ -1,15 +1,18 @@
-# Clock leaf balance on the extracted tree of the routed design
+# Clock balance on the extracted tree of the routed design
 
 # The tree stage balances the leaves on placement wires. On run r26's extracted slow corner
-# the sinks spread from 2.279 to 3.090 ns: the SRAM clock pins of one bit bank stood 0.4 ns
-# before the median, and the late end was the flops behind gate clones and their drive
-# buffers (0.36 ns below the leaf that the tree builder balanced them on), a few far
-# leaves, and two stagger-phase registers behind the tree builder's delay chain.
+# the sinks spread from 2.279 to 3.090 ns: the sinks below group 1's gate had a median
+# 0.2 ns after the rest, the SRAM clock pins of one bit bank stood 0.4 ns before the median,
+# and the late end was flops behind gate clones and their drive buffers (0.36 ns below the
+# leaf that the tree builder balanced them on), a few far leaves, and two stagger-phase
+# registers behind the tree builder's delay chain.
 # This step reads the sink arrivals on the extracted parasitics and, against their median,
+#  - trims single-load buffers above a group gate whose sinks' median is late,
 #  - trims buffers from a single-load chain above a late group, or moves the group's
 #    top stage (a gate clone or a leaf buffer) to an earlier stage of the same gate branch
 #    within a set radius, with at most 8 loads, and
-#  - pads an early group with buffers between its stage and its sinks,
+#  - pads an early group with buffers between its stage and its sinks, and an SRAM's
+#    read registers by as much as the SRAM,
 # as long as every sink below the change stays inside the window.
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
@@ -25,6 +28,17 @@ set fanout_limit 8
 # A new hop from a buffer's output costs about this much plus its wire
 set hop_delay 0.04
 set hop_delay_per_um 0.00015
+# The new load slows the stage that takes it, and with it every sink below that stage. On
+# the first trial (e4) three gate clones moved onto one sg13g2_buf_16 added 71 fF to its
+# net and 0.04 ns to all its sinks, about 0.6 ps a femtofarad at the slow corner. A move
+# counts a clock pin and 0.2 fF a micron of new wire.
+set drive_ns_per_ff 0.0006
+# A change that gains less than this is not made
+set least_gain 0.03
+# A group gate's subtree whose median sink stands more than this after the median is pulled in
+set group_tolerance 0.1
+set pin_ff 5.0
+set wire_ff_per_um 0.2
 
 proc inst_centre {inst} {
   set box [$inst getBBox]
@@ -88,43 +102,119 @@ proc load_count {net} {
   return $count
 }
 
-set median [report_clock_spread $clock_name "before the clock ECO"]
-
-# Take every tree pin's arrival before the first edit
-# The edits leave the changed nets without parasitics, so each decision reads the tree as
-# extracted and adds its own estimate of the new hop.
-set tree_arrivals [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {![is_clock_sink [$iterm getInst]]} {
-      dict set tree_arrivals [$iterm getName] [pin_arrival $iterm]
+# Measure the tree: the sinks' median and window, every stage's own sinks, every tree pin
+# Each decision reads the tree as measured here and adds its own estimate of the new hop,
+# since an edit leaves the changed nets without parasitics.
+proc measure_tree {label} {
+  set ::median [report_clock_spread $::clock_name $label]
+  set ::low [expr {$::median - $::early_limit}]
+  set ::high [expr {$::median + $::late_limit}]
+  set ::target [expr {$::median + $::late_target}]
+  set ::tree_arrivals [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![is_clock_sink [$iterm getInst]]} {
+        dict set ::tree_arrivals [$iterm getName] [pin_arrival $iterm]
+      }
     }
+  }
+  set ::groups [clock_leaf_groups $::clock_name]
+  set ::group_span [dict create]
+  foreach group $::groups {
+    lassign $group driver sinks
+    set times [lmap sink $sinks {lindex $sink 0}]
+    dict set ::group_span $driver [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sinks]
   }
 }
 proc tree_arrival {iterm} {
   return [dict get $::tree_arrivals [$iterm getName]]
 }
-set low [expr {$median - $early_limit}]
-set high [expr {$median + $late_limit}]
-set target [expr {$median + $late_target}]
-puts [format "Clock ECO: window %.3f to %.3f ns, late groups aimed at %.3f ns" $low $high $target]
-set groups [clock_leaf_groups $clock_name]
 
-# Earliest and latest sink of every stage's own sinks
-set group_span [dict create]
-foreach group $groups {
-  lassign $group driver sinks
-  set times [lmap sink $sinks {lindex $sink 0}]
-  dict set group_span $driver [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sinks]
+# Connect a stage's clock input further up a chain of single-load buffers and remove them
+# Of the chain's prefixes, the one whose gain comes nearest the wanted figure within the
+# given range is taken. The gain applied is returned, or 0 when no prefix fits.
+proc trim_chain {in gain_min gain_max gain_wanted} {
+  set in_arrival [tree_arrival $in]
+  set chain {}
+  set net [$in getNet]
+  set best_net ""
+  set best_gain 0.0
+  set best_error 1e9
+  while {1} {
+    set parent [clock_net_driver $net]
+    if {$parent eq "" || ![is_buffer $parent] || [load_count $net] != 1} break
+    set parent_in [clock_input $parent]
+    if {$parent_in eq "" || [$parent_in getNet] eq "NULL"} break
+    lappend chain $parent
+    set net [$parent_in getNet]
+    set driver [clock_net_driver $net]
+    set hop [expr {$driver eq "" ? 0 : [distance [$in getInst] $driver] / $::dbu}]
+    set gain [expr {$in_arrival - [tree_arrival $parent_in] - $::hop_delay - $::hop_delay_per_um * $hop}]
+    if {$gain > $gain_max} break
+    if {$gain >= $gain_min && abs($gain - $gain_wanted) < $best_error} {
+      set best_net $net
+      set best_gain $gain
+      set best_error [expr {abs($gain - $gain_wanted)}]
+      set best_chain $chain
+    }
+  }
+  if {$best_net eq ""} {
+    return 0
+  }
+  $in disconnect
+  $in connect $best_net
+  foreach buffer $best_chain {
+    set out_net [[clock_output $buffer] getNet]
+    dict set ::removed $buffer 1
+    odb::dbInst_destroy $buffer
+    if {[llength [$out_net getITerms]] == 0} {
+      odb::dbNet_destroy $out_net
+    }
+  }
+  puts [format "Clock ECO: %s trimmed %d chain buffers, %.3f ns earlier" [[$in getInst] getName] [llength $best_chain] $best_gain]
+  return $best_gain
 }
 
-proc span_under {top} {
+# Balance the group gates' subtrees on their median sink
+# The tree builder balances the four group gates on placement wires. On run r26's extracted
+# route the sinks below group 1's gate had a median 0.2 ns after the others', behind two
+# single-load delay buffers of the builder's.
+set removed [dict create]
+measure_tree "before the clock ECO"
+set shifted 0
+foreach gate [$block getInsts] {
+  if {![is_clock_gate $gate] || ![string match stagger.group* [$gate getName]]} continue
+  set times {}
+  foreach stage [stages_under $gate] {
+    if {[dict exists $group_span $stage]} {
+      foreach sink [lindex [dict get $group_span $stage] 2] {
+        lappend times [lindex $sink 0]
+      }
+    }
+  }
+  if {![llength $times]} continue
+  set sorted [lsort -real $times]
+  set offset [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $median}]
+  puts [format "Clock ECO: %s sinks' median %.3f ns from the median" [$gate getName] $offset]
+  if {$offset < $group_tolerance} continue
+  if {[trim_chain [clock_input $gate] $least_gain [expr {$offset + $least_gain}] $offset] > 0} {
+    incr shifted
+  }
+}
+if {$shifted} {
+  measure_tree "after the group balance"
+}
+puts [format "Clock ECO: window %.3f to %.3f ns, late groups aimed at %.3f ns" $low $high $target]
+
+# Earliest and latest sink below a stage; with a limit, groups that end after it are left out
+proc span_under {top {limit 1e9}} {
   set first 1e9
   set last -1e9
   foreach stage [stages_under $top] {
     if {[dict exists $::group_span $stage]} {
       lassign [dict get $::group_span $stage] stage_first stage_last
+      if {$stage_last > $limit} continue
       set first [expr {min($first, $stage_first)}]
       set last [expr {max($last, $stage_last)}]
     }
@@ -142,7 +232,8 @@ foreach inst [$block getInsts] {
 }
 
 # Pull in the late groups
-set removed [dict create]
+set slowed_by [dict create]
+set last_under [dict create]
 set trimmed 0
 set moved 0
 set kept 0
@@ -167,7 +258,7 @@ foreach group $groups {
   if {$in eq "" || [$in getNet] eq "NULL"} continue
   lassign [span_under $top] under_first under_last
   set in_arrival [tree_arrival $in]
-  set gain_min [expr {$under_last - $high}]
+  set gain_min [expr {max($under_last - $high, $least_gain)}]
   set gain_max [expr {$under_first - $low}]
   set gain_wanted [expr {min($under_last - $target, $gain_max)}]
   if {$gain_wanted < $gain_min} {
@@ -177,39 +268,7 @@ foreach group $groups {
   }
 
   # Trim a chain of single-load buffers above the stage
-  set chain {}
-  set net [$in getNet]
-  set best_net ""
-  set best_gain 0.0
-  while {1} {
-    set parent [clock_net_driver $net]
-    if {$parent eq "" || ![is_buffer $parent] || [load_count $net] != 1} break
-    set parent_in [clock_input $parent]
-    if {$parent_in eq "" || [$parent_in getNet] eq "NULL"} break
-    lappend chain $parent
-    set net [$parent_in getNet]
-    set gain [expr {$in_arrival - [tree_arrival $parent_in] - $hop_delay}]
-    if {$gain > $gain_max} break
-    if {$gain >= $gain_min} {
-      set best_net $net
-      set best_gain $gain
-      set best_chain $chain
-      if {$gain >= $gain_wanted} break
-    }
-  }
-  if {$best_net ne ""} {
-    set old_net [$in getNet]
-    $in disconnect
-    $in connect $best_net
-    foreach buffer $best_chain {
-      set out_net [[clock_output $buffer] getNet]
-      dict set removed $buffer 1
-      odb::dbInst_destroy $buffer
-      if {[llength [$out_net getITerms]] == 0} {
-        odb::dbNet_destroy $out_net
-      }
-    }
-    puts [format "Clock ECO: %s trimmed %d chain buffers, %.3f ns earlier" [$top getName] [llength $best_chain] $best_gain]
+  if {[trim_chain $in $gain_min $gain_max $gain_wanted] > 0} {
     incr trimmed
     continue
   }
@@ -232,13 +291,21 @@ foreach group $groups {
     if {$loads >= $fanout_limit} continue
     set hop [distance $stage $top]
     if {$hop > $move_radius} continue
-    set gain [expr {$in_arrival - [tree_arrival $out] - $hop_delay - $hop_delay_per_um * $hop / $dbu}]
+    set penalty [expr {$drive_ns_per_ff * ($pin_ff + $wire_ff_per_um * $hop / $dbu)}]
+    set slowed [expr {[dict exists $slowed_by $stage] ? [dict get $slowed_by $stage] : 0.0}]
+    if {![dict exists $last_under $stage]} {
+      dict set last_under $stage [lindex [span_under $stage $high] 1]
+    }
+    if {[dict get $last_under $stage] + $slowed + $penalty > $high} continue
+    set gain [expr {$in_arrival - [tree_arrival $out] - $slowed - $penalty - $hop_delay \
+                      - $hop_delay_per_um * $hop / $dbu}]
     if {$gain < $gain_min || $gain > $gain_max} continue
     set error [expr {abs($gain - $gain_wanted)}]
     if {$error < $best_error} {
       set best $stage
       set best_error $error
       set best_gain $gain
+      set best_penalty $penalty
     }
   }
   if {$best eq ""} {
@@ -248,6 +315,7 @@ foreach group $groups {
   }
   $in disconnect
   $in connect [[$best findITerm X] getNet]
+  dict set slowed_by $best [expr {([dict exists $slowed_by $best] ? [dict get $slowed_by $best] : 0.0) + $best_penalty}]
   puts [format "Clock ECO: %s moved to %s, %.3f ns earlier" [$top getName] [$best getName] $best_gain]
   incr moved
 }

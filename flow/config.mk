@@ -182,14 +182,16 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # channel nets, so the routed wires cost more than the tree stage's estimate had shown.
 export SKIP_INCREMENTAL_REPAIR = 0
 # Routed design repair
-# Before the timing repair, the clock leaves are balanced on the extracted tree against the
-# median sink arrival: groups whose sinks start more than 0.20 ns before it are padded with
-# the tree stage's 0.1 ns buffers, and groups that end more than 0.25 ns after it are pulled
-# to 0.10 ns after it by trimming a single-load buffer chain above them or by moving their
-# gate clone or leaf buffer to a stage of the same gate branch within 500 um. The window of
-# 0.45 ns leaves room under the 0.6 ns skew limit for the route's own change; its early edge
-# costs the earliest bit bank's read path about 0.1 ns of its 0.18 ns slack (run r26).
+# Before the timing repair, the clock tree is balanced on its extraction against the median
+# sink arrival (flow/clock_eco.tcl). A group gate whose sinks' median stands over 0.1 ns
+# after it loses single-load buffers above it. Then groups whose sinks start more than
+# 0.20 ns before the median are padded with the tree stage's 0.1 ns buffers, an SRAM's read
+# registers with it, and groups that end more than 0.28 ns after it are pulled towards
+# 0.10 ns after it by trimming a single-load buffer chain above them or by moving their
+# gate clone or leaf buffer to a stage of the same gate branch within 500 um whose own
+# sinks stay inside the window. The window of 0.48 ns leaves room under the 0.6 ns skew
+# limit for the route's own change.
 export CLOCK_ECO_EARLY = 0.20
-export CLOCK_ECO_LATE = 0.25
+export CLOCK_ECO_LATE = 0.28
 export CLOCK_ECO_TARGET = 0.10
 export CLOCK_ECO_RADIUS = 500
