@@ -21,8 +21,9 @@ proc is_clock_sink {inst} {
   return [expr {[$master isBlock] || ([$master isSequential] && ![is_clock_gate $inst])}]
 }
 
-proc clock_input {inst} {
-  foreach name {A CLK} {
+# Return the first of the named pins that a cell has, or an empty string
+proc first_iterm {inst names} {
+  foreach name $names {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL"} {
       return $iterm
@@ -31,14 +32,12 @@ proc clock_input {inst} {
   return ""
 }
 
+proc clock_input {inst} {
+  return [first_iterm $inst {A CLK}]
+}
+
 proc clock_output {inst} {
-  foreach name {X GCLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
+  return [first_iterm $inst {X GCLK}]
 }
 
 proc pin_arrival {iterm} {
