@@ -1006,6 +1006,25 @@ more than 0.15 ns after the median, and whose driver stands over 500 um away, mo
 of the same gate branch within 400 um that brings it nearer the median. A leaf stage more than
 0.15 ns ahead of the median is padded with sg13g2_buf_16 stages of about 0.1 ns.
 
+The extracted tree spreads further than the placement estimate (run r26: 2.279 to 3.090 ns at
+the slow corner, where the estimate had read 0.53 ns of skew), so the ECO stage balances it again
+on the routed database's extraction before any timing repair (``flow/clock_eco.tcl``). Against
+the median sink arrival at the slow corner it
+
+- removes single-load buffers above a group gate whose sinks' median stands more than 0.1 ns
+  after the median (group 1 stood 0.2 ns late behind two of the tree builder's delay buffers),
+- pads every leaf group that starts more than 0.20 ns before the median with the 0.1 ns
+  buffers, and with an SRAM group the registers that take that SRAM's read data by the same
+  number, because a bit bank's read path takes about 6.4 ns of the period at the slow corner,
+- pulls every leaf group that ends more than 0.28 ns after the median towards 0.10 ns after it,
+  by removing single-load buffers above it or by moving its gate clone or leaf buffer to another
+  stage of the same gate branch within 500 um. A move counts the load it adds to the stage it
+  joins (about 0.6 ps a femtofarad at the slow corner) and is made only where that stage's own
+  sinks stay inside the window.
+
+The changed clock nets are routed together with the antenna repair, and the timing repair then
+works on that route's extraction.
+
 .. list-table::
    :header-rows: 1
 

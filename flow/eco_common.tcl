@@ -102,9 +102,17 @@ proc unwire_changed_nets {} {
 
 # Route the nets without wires globally
 # The global route covers only the nets without wires, and the detailed router keeps the
-# wires that are left.
+# wires that are left. Unlike the flow's first global route, this one may end congested:
+# on trial e4 the route of 986 changed nets after the antenna repair kept one Metal5
+# overflow after 30 iterations, which the detailed router then clears. A congested end is
+# printed with its report.
 proc route_unwired_globally {label} {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::reports/congestion_$label.rpt
+  set report $::reports/congestion_$label.rpt
+  file delete $report
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $report
+  if {[file exists $report] && [file size $report] > 0} {
+    puts "ECO: global route $label ends congested, see $report"
+  }
 }
 
 # Repair antennas with every placed cell locked
