@@ -136,8 +136,8 @@ route: cts
 
 # Repair the routed design on its extracted wires and route the changed nets again
 # The preparation balances the clock leaves and repairs the antennas; the repair then works
-# on the prepared route's extraction. Extraction and its report run in sessions of their
-# own, before and after each.
+# on the prepared route's extraction, and a second repair on the first one's extraction.
+# Extraction and its report run in sessions of their own, before and after each.
 ECO_RUN = $(FLOW) run NUM_CORES=$(call CONFIG,NUM_CORES) CORNERS="slow typ fast"
 eco: route
 	@if $(STAMP) check eco; then true; else \
@@ -146,7 +146,13 @@ eco: route
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_prepare.tcl RUN_LOG_NAME_STEM=5_4_eco_prep && \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_mid \
 	    ECO_ODB=5_4_eco_prep.odb ECO_SDC=5_4_eco_prep.sdc ECO_SPEF=5_4_eco_mid && \
-	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_first \
+	    ECO_IN=5_4_eco_prep ECO_IN_SPEF=5_4_eco_mid ECO_OUT=5_4_eco_first && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_between \
+	    ECO_ODB=5_4_eco_first.odb ECO_SDC=5_4_eco_first.sdc ECO_SPEF=5_4_eco_between && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_IN=5_4_eco_first ECO_IN_SPEF=5_4_eco_between ECO_OUT=5_4_eco \
+	    SLEW_MARGIN=$(call CONFIG,ECO_SECOND_SLEW_MARGIN) CAP_MARGIN=$(call CONFIG,ECO_SECOND_CAP_MARGIN) && \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
 	    ECO_ODB=5_4_eco.odb ECO_SDC=5_4_eco.sdc ECO_SPEF=5_4_eco_after && \
 	  $(STAMP) record eco; fi

@@ -195,3 +195,11 @@ export CLOCK_ECO_EARLY = 0.20
 export CLOCK_ECO_LATE = 0.28
 export CLOCK_ECO_TARGET = 0.10
 export CLOCK_ECO_RADIUS = 500
+# The repair runs twice, the second time on the first one's extraction with half of each
+# slew and capacitance limit kept in hand. On trial e4 the first repair's own nets read up
+# to twice their placement estimate once routed: gate enable trees along the south edge
+# reached 480 fF against 300 fF and the worst setup -0.562 ns. A second repair with those
+# margins on trial e4's route left no slew pin, one capacitance pin and no setup miss
+# outside the flow's own scan enable paths (trial e5).
+export ECO_SECOND_SLEW_MARGIN = 50
+export ECO_SECOND_CAP_MARGIN = 50

@@ -1,14 +1,15 @@
 # Post-route repair
 
-# The session reads the database that the preparation wrote, with its extracted parasitics.
+# The session reads the database of ECO_IN with the extracted parasitics ECO_IN_SPEF and
+# writes ECO_OUT: the first pass takes the preparation's database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_prep.odb 5_4_eco_prep.sdc
+load_design $::env(ECO_IN).odb $::env(ECO_IN).sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 source [file join [file dirname [info script]] eco_common.tcl]
-read_corner_spefs 5_4_eco_mid
+read_corner_spefs $::env(ECO_IN_SPEF)
 snapshot_design
 
 # Repair design rules, setup and hold on the extracted wires
@@ -48,14 +49,14 @@ report_worst_slack -min -digits 3
 legalise_changed_cells
 step_done "legalisation"
 unwire_changed_nets
-route_unwired_globally eco
+route_unwired_globally $::env(ECO_OUT)
 step_done "global route"
 repair_antennas_locked
 unwire_changed_nets
-route_unwired_globally eco_antennas
+route_unwired_globally $::env(ECO_OUT)_antennas
 step_done "antenna repair on the global route"
 
 # Run r19 left 3 of 27 nets after one antenna round on the detailed route, so up to three
 # rounds are taken.
-route_in_detail 5_4_eco 3
-write_stage 5_4_eco
+route_in_detail $::env(ECO_OUT) 3
+write_stage $::env(ECO_OUT)
