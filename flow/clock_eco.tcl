@@ -35,8 +35,10 @@ set hop_delay_per_um 0.00015
 set drive_ns_per_ff 0.0006
 # A change that gains less than this is not made
 set least_gain 0.03
-# A group gate's subtree whose median sink stands more than this after the median is pulled in
+# A group gate's subtree whose median sink stands more than this after the median is pulled in,
+# and one whose latest sink ends after the window is pulled this far inside it
 set group_tolerance 0.1
+set gate_margin 0.05
 set pin_ff 5.0
 set wire_ff_per_um 0.2
 
@@ -176,15 +178,22 @@ proc trim_chain {in gain_min gain_max gain_wanted} {
   return $best_gain
 }
 
-# Balance the group gates' subtrees on their median sink
+# Measure in scan mode, where the APB registers take clk through the test clock mux
+# In function the mux gives them pclk. Every other sink has the same clock in both modes.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Balance the gates of the scan stagger on their sinks
 # The tree builder balances the four group gates on placement wires. On run r26's extracted
 # route the sinks below group 1's gate had a median 0.2 ns after the others', behind two
-# single-load delay buffers of the builder's.
+# single-load delay buffers of the builder's. The APB gate's delay chain puts its registers'
+# mean at the core registers' mean, and its own spread then reached 3.070 ns in scan mode
+# on run r27. A gate loses single-load buffers above it when its sinks' median stands more
+# than the tolerance after the median or its latest sink after the window.
 set removed [dict create]
 measure_tree "before the clock ECO"
 set shifted 0
 foreach gate [$block getInsts] {
-  if {![is_clock_gate $gate] || ![string match stagger.group* [$gate getName]]} continue
+  if {![is_clock_gate $gate] || ![string match stagger.* [$gate getName]]} continue
   set times {}
   foreach stage [stages_under $gate] {
     if {[dict exists $group_span $stage]} {
@@ -196,9 +205,12 @@ foreach gate [$block getInsts] {
   if {![llength $times]} continue
   set sorted [lsort -real $times]
   set offset [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] - $median}]
-  puts [format "Clock ECO: %s sinks' median %.3f ns from the median" [$gate getName] $offset]
-  if {$offset < $group_tolerance} continue
-  if {[trim_chain [clock_input $gate] $least_gain [expr {$offset + $least_gain}] $offset] > 0} {
+  set over [expr {[lindex $sorted end] - $high}]
+  puts [format "Clock ECO: %s sinks' median %.3f ns from the median, latest %.3f ns from the window" \
+          [$gate getName] $offset $over]
+  set wanted [expr {max($offset >= $group_tolerance ? $offset : 0.0, $over > 0 ? $over + $gate_margin : 0.0)}]
+  if {$wanted < $least_gain} continue
+  if {[trim_chain [clock_input $gate] $least_gain [expr {$wanted + 2 * $gate_margin}] $wanted] > 0} {
     incr shifted
   }
 }
@@ -456,6 +468,8 @@ foreach group $groups {
   pad_sinks $driver $own $steps
   puts [format "Clock ECO: %s padded with %d buffers, its sinks from %.3f ns" [$driver getName] $steps $first]
 }
+
+set_case_analysis 0 [get_ports scan_mode]
 
 # Remove the tree buffers that the moves left without a load
 set unloaded 0
