@@ -22,8 +22,7 @@ set late_limit $::env(CLOCK_ECO_LATE)
 set late_target $::env(CLOCK_ECO_TARGET)
 set dbu [$block getDefUnits]
 set move_radius [expr {$::env(CLOCK_ECO_RADIUS) * $dbu}]
-set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
-set pad_delay $::env(CLOCK_PAD_DELAY)
+set pad_prefix clkecopad
 set fanout_limit 8
 # A new hop from a buffer's output costs about this much plus its wire
 set hop_delay 0.04
@@ -41,11 +40,6 @@ set group_tolerance 0.1
 set gate_margin 0.05
 set pin_ff 5.0
 set wire_ff_per_um 0.2
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc distance {a b} {
   lassign [inst_centre $a] ax ay
@@ -330,44 +324,6 @@ foreach group $groups {
   dict set slowed_by $best [expr {([dict exists $slowed_by $best] ? [dict get $slowed_by $best] : 0.0) + $best_penalty}]
   puts [format "Clock ECO: %s moved to %s, %.3f ns earlier" [$top getName] [$best getName] $best_gain]
   incr moved
-}
-
-# Pad a stage's own sinks with a chain of buffers
-# The pads stand beside the stage when it drives an SRAM, since a macro's centre has no
-# row, and beside the sinks otherwise.
-set padded 0
-proc pad_sinks {driver sinks steps} {
-  set x 0.0
-  set y 0.0
-  set on_block 0
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      set on_block 1
-    }
-    lassign [inst_centre $inst] sink_x sink_y
-    set x [expr {$x + double($sink_x) / [llength $sinks]}]
-    set y [expr {$y + double($sink_y) / [llength $sinks]}]
-  }
-  if {$on_block} {
-    lassign [inst_centre $driver] x y
-  }
-  set source [[clock_output $driver] getNet]
-  for {set step 0} {$step < $steps} {incr step} {
-    set pad [odb::dbInst_create $::block $::pad_master "clkecopad_${::padded}_$step"]
-    set pad_net [odb::dbNet_create $::block "clkecopadnet_${::padded}_$step"]
-    $pad_net setSigType CLOCK
-    [$pad findITerm A] connect $source
-    [$pad findITerm X] connect $pad_net
-    $pad setLocation [expr {round($x) - [$::pad_master getWidth] / 2}] [expr {round($y) - [$::pad_master getHeight] / 2}]
-    $pad setPlacementStatus PLACED
-    set source $pad_net
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $source
-  }
-  incr ::padded
 }
 
 # Find the stage and clock pin arrival of every sink

@@ -93,3 +93,49 @@ proc report_clock_spread {clock_name label} {
           [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
   return $median
 }
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pad a stage's own sinks with a chain of buffers
+# The pads stand beside the stage when it drives an SRAM, since a macro's centre has no
+# row, and beside the sinks otherwise. Their names start with the caller's pad_prefix.
+set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
+set pad_delay $::env(CLOCK_PAD_DELAY)
+set padded 0
+proc pad_sinks {driver sinks steps} {
+  set x 0.0
+  set y 0.0
+  set on_block 0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set on_block 1
+    }
+    lassign [inst_centre $inst] sink_x sink_y
+    set x [expr {$x + double($sink_x) / [llength $sinks]}]
+    set y [expr {$y + double($sink_y) / [llength $sinks]}]
+  }
+  if {$on_block} {
+    lassign [inst_centre $driver] x y
+  }
+  set block [ord::get_db_block]
+  set source [[clock_output $driver] getNet]
+  for {set step 0} {$step < $steps} {incr step} {
+    set pad [odb::dbInst_create $block $::pad_master "${::pad_prefix}_${::padded}_$step"]
+    set pad_net [odb::dbNet_create $block "${::pad_prefix}net_${::padded}_$step"]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $source
+    [$pad findITerm X] connect $pad_net
+    $pad setLocation [expr {round($x) - [$::pad_master getWidth] / 2}] [expr {round($y) - [$::pad_master getHeight] / 2}]
+    $pad setPlacementStatus PLACED
+    set source $pad_net
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  incr ::padded
+}
