@@ -261,6 +261,24 @@ final report and sign-off side by side.
      - 0 (thirty iterations)
      - 0 router violations; DRC and LVS clean; 1 antenna net
      - 1,100,771 um2 (sign-off)
+   * - r27, r27_r30_routed_clock_balance.rst
+     - e7b0b48
+     - clean checkout; ECO stage with the routed clock balance, antennas first and one repair pass; make signoff
+     - ECO extraction -0.425 ns, sign-off -0.395 ns (func)
+     - -0.758 ns (sign-off, 4 endpoints)
+     - +0.009 ns (sign-off)
+     - 0 (thirty iterations)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 1,117,820 um2 (sign-off)
+   * - r28, r27_r30_routed_clock_balance.rst
+     - e7b0b48
+     - run r27 with the second repair pass (commit 1b0b06d); make signoff
+     - ECO extraction -0.190 ns, sign-off -0.190 ns (func)
+     - -0.486 ns (sign-off, 3 endpoints)
+     - +0.011 ns (sign-off)
+     - 0 (thirty iterations)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 1,132,590 um2 (sign-off)
    * - c1 to c3, clock_tree_trials.rst
      - bc19283
      - designed clock trunk on run r10's placement, tree and global route only
@@ -296,4 +314,22 @@ final report and sign-off side by side.
      - +0.023 ns (sign-off)
      - not rerun
      - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - not read
+   * - e4, r27_r30_routed_clock_balance.rst
+     - e7b0b48
+     - first preparation and one repair pass on a copy of run r26's route (commit e713aad)
+     - ECO extraction -0.562 ns
+     - -5.31 ns (ECO extraction)
+     - +0.099 ns (ECO extraction)
+     - 1 Metal5 overflow in the repair's incremental route
+     - not signed off; 16 slew and 3 capacitance pins
+     - not read
+   * - e5, r27_r30_routed_clock_balance.rst
+     - e7b0b48
+     - a second repair pass with 50% slew and capacitance margins on trial e4
+     - ECO extraction -0.549 ns, all on the flow's scan-enable paths
+     - -5.50 ns (ECO extraction)
+     - +0.095 ns (ECO extraction)
+     - not read
+     - not signed off; 0 slew and 1 capacitance pin
      - not read

@@ -8,33 +8,34 @@ request. It is one flat block in IHP SG13G2 at 140 MHz with 16 SRAM macros, an A
 file on its own 50 MHz clock, memory BIST, and full scan in four staggered shift groups.
 `LANES` = 2, so the block serves 32 channels of 8 MHz.
 
-![routed layout, run r26](runs/images/routed_r26.png)
+![routed layout, run r28](runs/images/routed_r28.png)
 
 Release 1.0 is commit 6bb81cc, with its layout run r19 (runs/r16_r19_parity_pairs_eco_release.rst)
-and the hand-off views that `make views` wrote from it. The latest layout is run r26, the flow
-of commit b543102 on the merged-register RTL, rebuilt from the tree stage on run r25's
-placement of the same commit's RTL and signed off with `make signoff SIGNOFF_FLAGS=--record`
-(runs/r20_r26_clock_leaves_merged_registers.rst). The block is **not signed off**. Run r26's
-verdict line, read against the pending rows of that run's start, was
+and the hand-off views that `make views` wrote from it. The latest layout is run r28: run r27
+was built by `make signoff SIGNOFF_FLAGS=--record` from a clean clone, with the ECO stage's
+routed clock balance, antenna repair ahead of the timing repair and one repair pass, and run
+r28 is its build with the second repair pass of commit 1b0b06d, signed off the same way
+(runs/r27_r30_routed_clock_balance.rst). The block is **not signed off**. Run r28's verdict
+line, read against the pending rows of run r26, was
 
-    SIGNOFF FAIL yacuiba_bicm-func (not signed off): 24 passed; failed: antenna, clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL yacuiba_bicm-func (not signed off): 25 passed; failed: antenna, clocks, electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-The clocks check passes on run r26 and failed only on two stale pending rows, which are now
-removed, as are the rtl rows: the rtl check passes on runs r24 to r26. The antenna row now
-names run r26's one net. The lock check reads as not applicable in a work tree beside which the
-locked limits are not found; it passed on run r19.
+The antenna and electrical checks pass on run r28 and failed only on run r26's pending rows,
+which are now removed. The clocks check failed on one register clock pin at 150.24 ps at the
+typical corner, which now has a pending row.
 
-Run r26 is routed with no router violation, DRC and LVS clean, passes the rtl check, the clock
-slew and port register skew limits, hold, recovery and removal in every mode and corner, and
-the drop. It misses setup at the slow corner by 0.699 ns on 11 endpoints, 12 slew pins and one
-capacitance pin on a clock gate's enable net, one antenna net, and the own clock report's
-insertion and skew caps at the slow corner. Every miss is listed in signoff/pending with its
-figure and cause (see Known limits). The block is flat, so its timing is the block's flat
+Run r28 is routed with no router violation, DRC and LVS clean, passes the rtl check, the
+electrical limits, the antenna rules, the port register skew limit, hold, recovery and removal
+in every mode and corner, and the drop. It misses setup at the slow corner by 0.190 ns on
+three APB mode-entry registers, one clock pin's slew by 0.24 ps, and the own clock report's
+insertion and skew caps at the slow corner in shift and capture (3.066 ns, 0.664 ns), which it
+meets in function (2.402 to 2.991 ns, 0.589 ns). Every miss is listed in signoff/pending with
+its figure and cause (see Known limits). The block is flat, so its timing is the block's flat
 timing.
 
 ## Targets and measured results
 
-Every figure is from run r26 (commit b543102) unless the row says otherwise.
+Every figure is from run r28 (commit 1b0b06d on the RTL of commit e7b0b48) unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,26 +45,26 @@ Every figure is from run r26 (commit b543102) unless the row says otherwise.
 | Bit-exact output, every channel mode | model | 12 bench runs pass on the RTL, the synthesised and the final netlist; nine runs at `LANES` = 1 | signoff bench and gatesim; `make bench-lanes1` |
 | Equivalence with the RTL | every register and output | passes | signoff rtl |
 | Die area | at most 4,161,000 um2 | 4,160,826 um2 (2571.84 x 1617.84 um, fixed) | signoff goals, own floorplan check |
-| Setup after routing | met in every mode and corner | -0.699 ns at func slow (11 endpoints, TNS -1.71 ns); shift and capture +2.98 ns | signoff slack |
-| Hold after routing | met in every mode and corner | met, +0.026 ns at worst | signoff slack |
-| Static IR drop per rail, 256-QAM workload | 1.6% | 0.859% (9.28 mV) at 103.88 mW | signoff ir |
-| Static IR drop per rail, shift workload | 1.6% | 0.198% (2.14 mV) at 17.0 mW | signoff ir, shift run |
+| Setup after routing | met in every mode and corner | -0.190 ns at func slow (3 endpoints, TNS -0.486 ns); shift and capture +6.44 ns | signoff slack |
+| Hold after routing | met in every mode and corner | met, +0.011 ns at worst (shift, fast) | signoff slack |
+| Static IR drop per rail, 256-QAM workload | 1.6% | 0.892% (9.64 mV, VSS) at 109.83 mW | signoff ir |
+| Static IR drop per rail, shift workload | 1.6% | 0.200% (2.16 mV, VSS) at 17.62 mW | signoff ir, shift run |
 | Shift groups balanced | within 5% | -1.2% to +1.2% of 8,198 scan flops | own floorplan check |
-| Clock insertion, every corner and mode | at most 3.0 ns | clk 2.279 to 3.090 ns at slow in every mode, 1.009 to 1.380 ns at fast; pclk 0.908 to 1.255 ns at slow | own clock report on corner SPEF |
-| Clock skew, every corner and mode | at most 0.6 ns | clk 0.811 ns at slow in every mode, 0.371 ns at fast; pclk 0.347 ns at slow | own clock report on corner SPEF |
+| Clock insertion, every corner and mode | at most 3.0 ns | clk at slow 2.402 to 2.991 ns in func, 2.402 to 3.066 ns in shift and capture; 1.061 to 1.316 ns at fast; pclk 0.917 to 1.264 ns at slow | own clock report on corner SPEF |
+| Clock skew, every corner and mode | at most 0.6 ns | clk at slow 0.589 ns in func, 0.664 ns in shift and capture; 0.255 ns at fast; pclk 0.347 ns at slow | own clock report on corner SPEF |
 | Port register skew | at most 0.6 ns | 0.357 ns | signoff clocks |
-| Clock slew at register pins, typical | at most 150 ps | 144.5 ps at worst | signoff clocks |
+| Clock slew at register pins, typical | at most 150 ps | 150.24 ps at one of 8,200 pins (`registers.mode_entry[16]`) | signoff clocks |
 | Router violations | none | 0 | detailed route, ECO stage, signoff routing |
 | DRC, LVS | clean | clean | signoff drc and lvs |
-| Antennas | clean | 1 net (ratio 211.3 against 200) | signoff antenna |
-| Slew, capacitance, fanout | Liberty and SDC limits | 12 slew pins and 1 capacitance pin (444.4 fF against 300) on one gate enable net | signoff electrical |
+| Antennas | clean | clean | signoff antenna |
+| Slew, capacitance, fanout | Liberty and SDC limits | clean | signoff electrical |
 | Coverage | 90% of lines and branches | 99.52% of lines, 99.47% of branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
-Runs r23 and r24 took the same clock tree on the release RTL and on the merged-register RTL:
-run r23 met every clock limit of sign-off and missed setup by 0.078 ns on one endpoint, run r24
-passed antenna and electrical and missed setup on the address generator, which run r25's RTL
-repairs (runs/r20_r26_clock_leaves_merged_registers.rst).
+Run r27, the same build before the second repair pass, missed setup by 0.395 ns on four
+endpoints and had 17 slew and 2 capacitance pins on gate enable trees along the south edge;
+runs r23 and r24 (runs/r20_r26_clock_leaves_merged_registers.rst) took the clock tree of run
+r26 on the release RTL and on the merged-register RTL.
 
 ## Status
 
@@ -71,12 +72,12 @@ repairs (runs/r20_r26_clock_leaves_merged_registers.rst).
 |---|---|
 | Specification, interface, review | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | Reference model | model/, 120 pytest tests pass |
-| RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead, no equal, constant or unread registers; run r26 is its layout |
-| Bench | 12 runs pass on the RTL and on run r26's synthesised and final netlists; coverage and mutants above their bars; nine runs at `LANES` = 1 |
-| Flow | synthesis to GDS inside a fixed outline: cell banks paired by parity, fenced channels with the bank pins' hold buffers kept in them, a buffer at each channel's mouth on shared nets, wire estimates with sign-off's corner scaling, clock gates split into clones at their flops' clusters, a tree with a leaf balance, a hand-balanced APB test clock and a scan-mode hold repair, narrow rail via stacks, a global route that must end without overflow, repair at global route, fill without decap cells, and a post-route ECO stage on the extracted wires (design rules, setup, hold, antennas, incremental route) |
+| RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead, no equal, constant or unread registers; runs r26 to r28 are its layouts |
+| Bench | 12 runs pass on the RTL and on run r28's synthesised and final netlists; coverage and mutants above their bars; nine runs at `LANES` = 1 |
+| Flow | synthesis to GDS inside a fixed outline: cell banks paired by parity, fenced channels with the bank pins' hold buffers kept in them, a buffer at each channel's mouth on shared nets, wire estimates with sign-off's corner scaling, clock gates split into clones at their flops' clusters, a tree with a leaf balance, a hand-balanced APB test clock and a scan-mode hold repair, narrow rail via stacks, a global route that must end without overflow, repair at global route, fill without decap cells, and a post-route ECO stage on the extracted wires: the clock tree balanced again on its extraction, antennas repaired ahead of the timing repair, then two passes of design-rule, setup and hold repair with incremental routes |
 | Own checks | floorplan and scan targets, scan shift, the functional-mode scan input check, memory BIST and four-state reset on the final netlist, clock report on corner parasitics, well spacing of the back-to-back cell banks |
 | Hand-off views | `make views`: GDS, LEF abstract with the TopMetal1 supply pins, netlists, SPEF per corner with that corner's RC, Liberty per corner in a session each (and shift views), SDC per mode, traced scan chains with the shift protocol, IR results of both workloads, a TopMetal2 check; doc/integration.rst |
-| Sign-off | run r26, with its record in runs/signoff.csv; release 1.0's run r19 from a clean checkout; open on the items in signoff/pending; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
+| Sign-off | run r28, with its record in runs/signoff.csv; release 1.0's run r19 from a clean checkout; open on the items in signoff/pending; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
 
 ### RTL freeze
 
@@ -86,8 +87,8 @@ mask pins), the core reset copies (run r10's recovery miss), and the four cell s
 locked goal `bench_mixed_rate_permille`, design review rows R3-1 to R3-7), the removal of equal,
 constant and unread registers (sign-off's rtl check, which finds no partner for the registers
 that synthesis merges), and the address generator's stage-1 unpacking (run r20's placement
-repair at -0.516 ns). Release 1.0 carries the RTL of commit 756c4fe, run r26 that of commit
-e7b0b48.
+repair at -0.516 ns). Release 1.0 carries the RTL of commit 756c4fe, runs r26 to r28 that of
+commit e7b0b48.
 
 `LANES` was set from the first synthesis (run r01): without the buffers that ABC inserts,
 `LANES` = 2 gives 33,738 cells and `LANES` = 1 gives 25,575, so 2 is nearer the planned 31,000
@@ -95,23 +96,29 @@ and keeps the 16 SRAMs.
 
 ### Known limits and open items
 
-Each item below is a row of signoff/pending or an own check that fails on run r26.
+Each item below is a row of signoff/pending or an own check that fails on run r28.
 
-- Setup. Run r26 misses setup at the slow corner by 0.699 ns on 11 endpoints. The worst two are
-  APB mode-entry registers, whose last gate drives a 359 fF net with 2.3 ns of slew; then the
-  lanes' read data into the lane readers (-0.219 ns and less) and enables of gate clones. Run
-  r24 on the same flow and run r23 on the release RTL missed by 0.554 and 0.078 ns on other paths.
-  The ECO stage repairs the nets it changes on placement estimates; a second pass of it on run
-  r26 (trial e3, runs/eco_trials.rst) read -1.011 ns, so one pass stays in the flow.
-- Electrical limits. The enable net of one clock gate and its clones reads 444.4 fF against
-  300 fF and slews 2.9 ns against 2.5 ns at 12 pins. The ECO stage repairs design rules before
-  its antenna rounds, whose diodes load such nets afterwards, and its summary line counts no
-  violation where its own report lists them.
-- Antennas. One net (ratio 211.3 against 200) is left after the ECO stage's three antenna
-  rounds; runs r23 to r25 had none.
-- Clock tree. The own clock report misses the 3.0 ns insertion and 0.6 ns skew caps for `clk`
-  at the slow corner (figures in the targets table); the fast corner and `pclk` pass. Sign-off's
-  clock slew and port register skew limits pass.
+- Setup. Run r28 misses setup at the slow corner by 0.190 ns on three APB mode-entry registers
+  (`registers.mode_entry[21]`, `[10]`, `[11]`), whose paths from `control.mode_channel` run
+  through the mode table's fanout tree and decode along the south edge and whose capture clock
+  stands about 0.4 ns before the launching registers'. Nets along the south edge, under the
+  bottom bit-bank pair, route at 2 to 2.8 times their placement estimate, against 1.05 to 1.07
+  elsewhere (run r26's extraction), so each repair pass there undershoots: -0.425 ns after the
+  first pass (run r27), -0.190 ns after the second (run r28). Branch wip/eco5 gives such
+  registers a later clock where their own paths allow; its run r30 is not finished at this
+  commit.
+- Clock slew. One register clock pin, `registers.mode_entry[16]`, reads 150.24 ps at the typical
+  corner against 150 ps: it and two other mode-entry registers hang directly on a tree buffer
+  about 800 um away.
+- Clock tree. The own clock report meets the 3.0 ns insertion and 0.6 ns skew caps for `clk` in
+  function at both corners (slow: 2.402 to 2.991 ns, 0.589 ns), but not in shift and capture at
+  the slow corner (3.066 ns, 0.664 ns): the APB registers take `clk` through the test clock mux
+  only in scan mode, and the routed clock balance of run r28 measured function mode (branch
+  wip/eco5 measures in scan mode). `pclk` and the fast corner pass.
+- Repeated code. The routed clock balance (flow/clock_eco.tcl, flow/clock_sinks.tcl) repeats
+  the shape of the tree stage's leaf balance (flow/clock_balance.tcl) in its tree walks and
+  its sink test (`duplicates --change`, two pairs). Sharing them would change the tree stage's
+  inputs and rebuild every layout from the tree, so they stay apart until the next such build.
 - Run r25's layout was deleted by its own checks, which found the tree stage's stamp changed
   after a commit in its work tree; its sign-off reports remain, its own checks were not run.
 - Bank pin hold. The banks' DIN and BM hold (1.05 ns at the slow corner) is the main reason
@@ -133,7 +140,7 @@ Each item below is a row of signoff/pending or an own check that fails on run r2
   simulation the reset copies' output gate pulses low when `scan_mode` returns to 1; this was
   not checked with real delays.
 - The hand-off views of doc/integration.rst are release 1.0's (run r19); `make views` was not
-  run on run r26.
+  run on runs r26 to r28.
 - At `LANES` = 1 the block keeps two cell slots, so a block of a lower modulation after a
   higher one still makes the output wait there. `make bench-lanes1` runs nine bench runs at
   `LANES` = 1 on single-lane vectors from the model (Verilator, not sign-off's simulator); the
