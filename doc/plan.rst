@@ -1008,11 +1008,13 @@ of the same gate branch within 400 um that brings it nearer the median. A leaf s
 
 The extracted tree spreads further than the placement estimate (run r26: 2.279 to 3.090 ns at
 the slow corner, where the estimate had read 0.53 ns of skew), so the ECO stage balances it again
-on the routed database's extraction before any timing repair (``flow/clock_eco.tcl``). Against
-the median sink arrival at the slow corner it
+on the routed database's extraction before any timing repair (``flow/clock_eco.tcl``). It
+measures in scan mode, where the APB registers take ``clk`` through the test clock mux, and
+against the median sink arrival at the slow corner it
 
-- removes single-load buffers above a group gate whose sinks' median stands more than 0.1 ns
-  after the median (group 1 stood 0.2 ns late behind two of the tree builder's delay buffers),
+- removes single-load buffers above a gate of the scan stagger whose sinks' median stands more
+  than 0.1 ns after the median (group 1 stood 0.2 ns late behind two of the tree builder's
+  delay buffers) or whose latest sink ends after the window (the APB gate in run r27),
 - pads every leaf group that starts more than 0.20 ns before the median with the 0.1 ns
   buffers, and with an SRAM group the registers that take that SRAM's read data by the same
   number, because a bit bank's read path takes about 6.4 ns of the period at the slow corner,

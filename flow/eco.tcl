@@ -24,10 +24,6 @@ proc design_is_routed {args} {
   return 0
 }
 
-# Give registers that miss setup a later clock where their own paths allow
-source [file join [file dirname [info script]] useful_skew.tcl]
-step_done "register skew"
-
 # Lift the scan_mode case for the design-rule repair
 # repair_design skips a net that is constant under case analysis, so the inverted scan_mode
 # net of the reset logic kept 3.5 ns of slew behind its sg13g2_inv_1, which sign-off

@@ -74,7 +74,7 @@ STAGES = {
     },
     "eco": {
         "scripts": ["flow/eco_extract.tcl", "flow/eco_common.tcl", "flow/eco_prepare.tcl", "flow/clock_sinks.tcl",
-                    "flow/clock_eco.tcl", "flow/useful_skew.tcl", "flow/eco.tcl", "flow/global_route_layers.tcl", "flow/layer_rc.tcl"],
+                    "flow/clock_eco.tcl", "flow/eco.tcl", "flow/global_route_layers.tcl", "flow/layer_rc.tcl"],
         "sources": [],
         "sections": ["Timing repair", "Global route", "Routed design repair"],
         "upstream": ["route"],
