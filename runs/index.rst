@@ -261,7 +261,7 @@ final report and sign-off side by side.
      - 0 (thirty iterations)
      - 0 router violations; DRC and LVS clean; 1 antenna net
      - 1,100,771 um2 (sign-off)
-   * - r27, r27_r30_routed_clock_balance.rst
+   * - r27, r27_r31_routed_clock_balance.rst
      - e7b0b48
      - clean checkout; ECO stage with the routed clock balance, antennas first and one repair pass; make signoff
      - ECO extraction -0.425 ns, sign-off -0.395 ns (func)
@@ -270,7 +270,7 @@ final report and sign-off side by side.
      - 0 (thirty iterations)
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 1,117,820 um2 (sign-off)
-   * - r28, r27_r30_routed_clock_balance.rst
+   * - r28, r27_r31_routed_clock_balance.rst
      - e7b0b48
      - run r27 with the second repair pass (commit 1b0b06d); make signoff
      - ECO extraction -0.190 ns, sign-off -0.190 ns (func)
@@ -279,6 +279,33 @@ final report and sign-off side by side.
      - 0 (thirty iterations)
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 1,132,590 um2 (sign-off)
+   * - r29, r27_r31_routed_clock_balance.rst
+     - e7b0b48
+     - clock balance measured in scan mode (commit 0ed56ec) on run r27's route; stopped after the ECO preparation
+     - ECO extraction -1.465 ns after the preparation; clock 2.356 to 2.925 ns
+     - not read
+     - not read
+     - not read
+     - not routed past the preparation
+     - not read
+   * - r30, r27_r31_routed_clock_balance.rst
+     - e7b0b48
+     - register skew step (commit c4a4926) on run r29's preparation; stopped in the second repair pass
+     - ECO extraction -0.520 ns after the first pass; clock 2.384 to 3.327 ns
+     - -25.91 ns (ECO extraction, with the flow's scan-enable paths)
+     - not read
+     - not read
+     - 21 slew and 4 capacitance pins after the first pass
+     - not read
+   * - r31, r27_r31_routed_clock_balance.rst
+     - e7b0b48
+     - run r29's preparation with both repair passes of commit f83216c; make signoff
+     - ECO extraction -0.027 ns, sign-off -0.027 ns (func)
+     - -0.027 ns (sign-off, 1 endpoint)
+     - +0.050 ns (sign-off)
+     - 0 (thirty iterations)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 1,132,210 um2 (sign-off)
    * - c1 to c3, clock_tree_trials.rst
      - bc19283
      - designed clock trunk on run r10's placement, tree and global route only
@@ -315,7 +342,7 @@ final report and sign-off side by side.
      - not rerun
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - not read
-   * - e4, r27_r30_routed_clock_balance.rst
+   * - e4, r27_r31_routed_clock_balance.rst
      - e7b0b48
      - first preparation and one repair pass on a copy of run r26's route (commit e713aad)
      - ECO extraction -0.562 ns
@@ -324,12 +351,21 @@ final report and sign-off side by side.
      - 1 Metal5 overflow in the repair's incremental route
      - not signed off; 16 slew and 3 capacitance pins
      - not read
-   * - e5, r27_r30_routed_clock_balance.rst
+   * - e5, r27_r31_routed_clock_balance.rst
      - e7b0b48
      - a second repair pass with 50% slew and capacitance margins on trial e4
      - ECO extraction -0.549 ns, all on the flow's scan-enable paths
      - -5.50 ns (ECO extraction)
      - +0.095 ns (ECO extraction)
+     - not read
+     - not signed off; 0 slew and 1 capacitance pin
+     - not read
+   * - e6, r27_r31_routed_clock_balance.rst
+     - e7b0b48
+     - a third repair pass on run r31's database
+     - ECO extraction -0.549 ns (a gate enable net)
+     - -2.59 ns (ECO extraction)
+     - +0.065 ns (ECO extraction)
      - not read
      - not signed off; 0 slew and 1 capacitance pin
      - not read

@@ -8,34 +8,33 @@ request. It is one flat block in IHP SG13G2 at 140 MHz with 16 SRAM macros, an A
 file on its own 50 MHz clock, memory BIST, and full scan in four staggered shift groups.
 `LANES` = 2, so the block serves 32 channels of 8 MHz.
 
-![routed layout, run r28](runs/images/routed_r28.png)
+![routed layout, run r31](runs/images/routed_r31.png)
 
 Release 1.0 is commit 6bb81cc, with its layout run r19 (runs/r16_r19_parity_pairs_eco_release.rst)
-and the hand-off views that `make views` wrote from it. The latest layout is run r28: run r27
-was built by `make signoff SIGNOFF_FLAGS=--record` from a clean clone, with the ECO stage's
-routed clock balance, antenna repair ahead of the timing repair and one repair pass, and run
-r28 is its build with the second repair pass of commit 1b0b06d, signed off the same way
-(runs/r27_r30_routed_clock_balance.rst). The block is **not signed off**. Run r28's verdict
-line, read against the pending rows of run r26, was
+and the hand-off views that `make views` wrote from it. The latest layout is run r31, the flow
+of commit f83216c on the RTL of commit e7b0b48 (runs/r27_r31_routed_clock_balance.rst). Its
+stages up to the route are run r27's, built by `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone; its ECO stage took run r29's preparation (which the same commit's preparation
+reproduces byte for byte) and ran the two repair passes with the Makefile's commands, and `make
+signoff SIGNOFF_FLAGS=--record` then signed it off. The block is **not signed off**. Run r31's
+verdict line, read against the pending rows of run r28, was
 
-    SIGNOFF FAIL yacuiba_bicm-func (not signed off): 25 passed; failed: antenna, clocks, electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL yacuiba_bicm-func (not signed off): 27 passed; failed: clocks; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-The antenna and electrical checks pass on run r28 and failed only on run r26's pending rows,
-which are now removed. The clocks check failed on one register clock pin at 150.24 ps at the
-typical corner, which now has a pending row.
+The clocks check passes on run r31 and failed only on run r28's clock-slew pending row, which
+is now removed. Against the present pending rows the verdict reads open on slack alone.
 
-Run r28 is routed with no router violation, DRC and LVS clean, passes the rtl check, the
-electrical limits, the antenna rules, the port register skew limit, hold, recovery and removal
-in every mode and corner, and the drop. It misses setup at the slow corner by 0.190 ns on
-three APB mode-entry registers, one clock pin's slew by 0.24 ps, and the own clock report's
-insertion and skew caps at the slow corner in shift and capture (3.066 ns, 0.664 ns), which it
-meets in function (2.402 to 2.991 ns, 0.589 ns). Every miss is listed in signoff/pending with
-its figure and cause (see Known limits). The block is flat, so its timing is the block's flat
-timing.
+Run r31 is routed with no router violation, DRC and LVS clean, passes the rtl check, the
+electrical limits, the antenna rules, the clock slew and port register skew limits, hold,
+recovery and removal in every mode and corner, and the drop, and every own check passes,
+the clock report's insertion and skew caps among them (2.417 to 2.993 ns and 0.577 ns for
+`clk` at the slow corner in every mode). It misses setup at the slow corner by 0.027 ns on one
+endpoint, `registers.mode_entry[21]`, which is listed in signoff/pending with its cause (see
+Known limits). The block is flat, so its timing is the block's flat timing.
 
 ## Targets and measured results
 
-Every figure is from run r28 (commit 1b0b06d on the RTL of commit e7b0b48) unless the row says otherwise.
+Every figure is from run r31 (commit f83216c on the RTL of commit e7b0b48) unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,15 +44,15 @@ Every figure is from run r28 (commit 1b0b06d on the RTL of commit e7b0b48) unles
 | Bit-exact output, every channel mode | model | 12 bench runs pass on the RTL, the synthesised and the final netlist; nine runs at `LANES` = 1 | signoff bench and gatesim; `make bench-lanes1` |
 | Equivalence with the RTL | every register and output | passes | signoff rtl |
 | Die area | at most 4,161,000 um2 | 4,160,826 um2 (2571.84 x 1617.84 um, fixed) | signoff goals, own floorplan check |
-| Setup after routing | met in every mode and corner | -0.190 ns at func slow (3 endpoints, TNS -0.486 ns); shift and capture +6.44 ns | signoff slack |
-| Hold after routing | met in every mode and corner | met, +0.011 ns at worst (shift, fast) | signoff slack |
-| Static IR drop per rail, 256-QAM workload | 1.6% | 0.892% (9.64 mV, VSS) at 109.83 mW | signoff ir |
-| Static IR drop per rail, shift workload | 1.6% | 0.200% (2.16 mV, VSS) at 17.62 mW | signoff ir, shift run |
+| Setup after routing | met in every mode and corner | -0.027 ns at func slow (1 endpoint); shift and capture +6.89 ns | signoff slack |
+| Hold after routing | met in every mode and corner | met, +0.050 ns at worst (shift, fast) | signoff slack |
+| Static IR drop per rail, 256-QAM workload | 1.6% | 0.893% (9.65 mV, VSS) at 109.84 mW | signoff ir |
+| Static IR drop per rail, shift workload | 1.6% | 0.201% (2.17 mV, VSS) at 17.62 mW | signoff ir, shift run |
 | Shift groups balanced | within 5% | -1.2% to +1.2% of 8,198 scan flops | own floorplan check |
-| Clock insertion, every corner and mode | at most 3.0 ns | clk at slow 2.402 to 2.991 ns in func, 2.402 to 3.066 ns in shift and capture; 1.061 to 1.316 ns at fast; pclk 0.917 to 1.264 ns at slow | own clock report on corner SPEF |
-| Clock skew, every corner and mode | at most 0.6 ns | clk at slow 0.589 ns in func, 0.664 ns in shift and capture; 0.255 ns at fast; pclk 0.347 ns at slow | own clock report on corner SPEF |
-| Port register skew | at most 0.6 ns | 0.357 ns | signoff clocks |
-| Clock slew at register pins, typical | at most 150 ps | 150.24 ps at one of 8,200 pins (`registers.mode_entry[16]`) | signoff clocks |
+| Clock insertion, every corner and mode | at most 3.0 ns | clk 2.417 to 2.993 ns at slow in every mode, 1.071 to 1.328 ns at fast; pclk 0.917 to 1.264 ns at slow | own clock report on corner SPEF |
+| Clock skew, every corner and mode | at most 0.6 ns | clk 0.577 ns at slow in every mode, 0.257 ns at fast; pclk 0.347 ns at slow | own clock report on corner SPEF |
+| Port register skew | at most 0.6 ns | 0.279 ns | signoff clocks |
+| Clock slew at register pins, typical | at most 150 ps | 137.16 ps at worst | signoff clocks |
 | Router violations | none | 0 | detailed route, ECO stage, signoff routing |
 | DRC, LVS | clean | clean | signoff drc and lvs |
 | Antennas | clean | clean | signoff antenna |
@@ -61,10 +60,10 @@ Every figure is from run r28 (commit 1b0b06d on the RTL of commit e7b0b48) unles
 | Coverage | 90% of lines and branches | 99.52% of lines, 99.47% of branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
-Run r27, the same build before the second repair pass, missed setup by 0.395 ns on four
-endpoints and had 17 slew and 2 capacitance pins on gate enable trees along the south edge;
-runs r23 and r24 (runs/r20_r26_clock_leaves_merged_registers.rst) took the clock tree of run
-r26 on the release RTL and on the merged-register RTL.
+Run r28 (the clock balance measured in function mode only) missed setup by 0.190 ns on three
+endpoints, one clock pin's slew by 0.24 ps and the own clock report's caps in shift and capture
+(3.066 ns, 0.664 ns); run r27, with one repair pass, missed setup by 0.395 ns and had 17 slew
+and 2 capacitance pins (runs/r27_r31_routed_clock_balance.rst).
 
 ## Status
 
@@ -72,12 +71,12 @@ r26 on the release RTL and on the merged-register RTL.
 |---|---|
 | Specification, interface, review | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | Reference model | model/, 120 pytest tests pass |
-| RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead, no equal, constant or unread registers; runs r26 to r28 are its layouts |
-| Bench | 12 runs pass on the RTL and on run r28's synthesised and final netlists; coverage and mutants above their bars; nine runs at `LANES` = 1 |
+| RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead, no equal, constant or unread registers; runs r26 to r31 are its layouts |
+| Bench | 12 runs pass on the RTL and on run r31's synthesised and final netlists; coverage and mutants above their bars; nine runs at `LANES` = 1 |
 | Flow | synthesis to GDS inside a fixed outline: cell banks paired by parity, fenced channels with the bank pins' hold buffers kept in them, a buffer at each channel's mouth on shared nets, wire estimates with sign-off's corner scaling, clock gates split into clones at their flops' clusters, a tree with a leaf balance, a hand-balanced APB test clock and a scan-mode hold repair, narrow rail via stacks, a global route that must end without overflow, repair at global route, fill without decap cells, and a post-route ECO stage on the extracted wires: the clock tree balanced again on its extraction, antennas repaired ahead of the timing repair, then two passes of design-rule, setup and hold repair with incremental routes |
 | Own checks | floorplan and scan targets, scan shift, the functional-mode scan input check, memory BIST and four-state reset on the final netlist, clock report on corner parasitics, well spacing of the back-to-back cell banks |
 | Hand-off views | `make views`: GDS, LEF abstract with the TopMetal1 supply pins, netlists, SPEF per corner with that corner's RC, Liberty per corner in a session each (and shift views), SDC per mode, traced scan chains with the shift protocol, IR results of both workloads, a TopMetal2 check; doc/integration.rst |
-| Sign-off | run r28, with its record in runs/signoff.csv; release 1.0's run r19 from a clean checkout; open on the items in signoff/pending; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
+| Sign-off | run r31, with its record in runs/signoff.csv; release 1.0's run r19 from a clean checkout; open on the items in signoff/pending; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
 
 ### RTL freeze
 
@@ -87,7 +86,7 @@ mask pins), the core reset copies (run r10's recovery miss), and the four cell s
 locked goal `bench_mixed_rate_permille`, design review rows R3-1 to R3-7), the removal of equal,
 constant and unread registers (sign-off's rtl check, which finds no partner for the registers
 that synthesis merges), and the address generator's stage-1 unpacking (run r20's placement
-repair at -0.516 ns). Release 1.0 carries the RTL of commit 756c4fe, runs r26 to r28 that of
+repair at -0.516 ns). Release 1.0 carries the RTL of commit 756c4fe, runs r26 to r31 that of
 commit e7b0b48.
 
 `LANES` was set from the first synthesis (run r01): without the buffers that ABC inserts,
@@ -96,25 +95,26 @@ and keeps the 16 SRAMs.
 
 ### Known limits and open items
 
-Each item below is a row of signoff/pending or an own check that fails on run r28.
+Each item below is a row of signoff/pending or a weakness found on the way; every own check
+passes on run r31.
 
-- Setup. Run r28 misses setup at the slow corner by 0.190 ns on three APB mode-entry registers
-  (`registers.mode_entry[21]`, `[10]`, `[11]`), whose paths from `control.mode_channel` run
-  through the mode table's fanout tree and decode along the south edge and whose capture clock
-  stands about 0.4 ns before the launching registers'. Nets along the south edge, under the
-  bottom bit-bank pair, route at 2 to 2.8 times their placement estimate, against 1.05 to 1.07
-  elsewhere (run r26's extraction), so each repair pass there undershoots: -0.425 ns after the
-  first pass (run r27), -0.190 ns after the second (run r28). Branch wip/eco5 gives such
-  registers a later clock where their own paths allow; its run r30 is not finished at this
-  commit.
-- Clock slew. One register clock pin, `registers.mode_entry[16]`, reads 150.24 ps at the typical
-  corner against 150 ps: it and two other mode-entry registers hang directly on a tree buffer
-  about 800 um away.
-- Clock tree. The own clock report meets the 3.0 ns insertion and 0.6 ns skew caps for `clk` in
-  function at both corners (slow: 2.402 to 2.991 ns, 0.589 ns), but not in shift and capture at
-  the slow corner (3.066 ns, 0.664 ns): the APB registers take `clk` through the test clock mux
-  only in scan mode, and the routed clock balance of run r28 measured function mode (branch
-  wip/eco5 measures in scan mode). `pclk` and the fast corner pass.
+- Setup. Run r31 misses setup at the slow corner by 0.027 ns at `registers.mode_entry[21]`, whose
+  path from `control.mode_channel[2]` runs through the mode table's fanout tree and decode along
+  the south edge and whose capture clock stands about 0.4 ns before the launching register's.
+  Nets along the south edge, under the bottom bit-bank pair, route at 2 to 2.8 times their
+  placement estimate, against 1.05 to 1.07 elsewhere (run r26's extraction), so each repair
+  pass there undershoots: -0.255 ns after the first pass and -0.027 ns after the second (run
+  r31). A third pass read -0.549 ns (trial e6), and a later clock for the failing registers
+  (run r30) added up to 0.78 ns to their clocks instead of the 0.3 ns it counted, so neither is
+  in the flow.
+- The clock report's insertion figure at the slow corner, 2.993 ns, is 7 ps under its 3.0 ns cap.
+- Run r31 was signed off from a build whose stages up to the route came from a clean clone
+  (run r27) and whose ECO stage ran by hand with the Makefile's commands on run r29's
+  preparation; a `make signoff` from a clean checkout of the final commit has not been run
+  from the start.
+- The ECO stage's flow constraints time `scan_en` to the gate clones' SCE pins (for the
+  scan-mode hold repair), where sign-off's function mode holds it at 0; its own extraction
+  therefore lists misses there that sign-off does not time in function.
 - Repeated code. The routed clock balance (flow/clock_eco.tcl, flow/clock_sinks.tcl) repeats
   the shape of the tree stage's leaf balance (flow/clock_balance.tcl) in its tree walks and
   its sink test (`duplicates --change`, two pairs). Sharing them would change the tree stage's
@@ -140,7 +140,7 @@ Each item below is a row of signoff/pending or an own check that fails on run r2
   simulation the reset copies' output gate pulses low when `scan_mode` returns to 1; this was
   not checked with real delays.
 - The hand-off views of doc/integration.rst are release 1.0's (run r19); `make views` was not
-  run on runs r26 to r28.
+  run on runs r26 to r31.
 - At `LANES` = 1 the block keeps two cell slots, so a block of a lower modulation after a
   higher one still makes the output wait there. `make bench-lanes1` runs nine bench runs at
   `LANES` = 1 on single-lane vectors from the model (Verilator, not sign-off's simulator); the
