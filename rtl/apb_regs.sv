@@ -138,6 +138,9 @@ module apb_regs
   logic [CHANNEL_BITS-1:0] mode_index;
   logic        write_ctrl;
   logic        write_status;
+  logic        bist_done_shown;
+  logic        bist_fail_shown;
+  logic [15:0] bist_fail_flags_shown;
   logic        clear_counters;
 
   // Decode the APB address
@@ -277,16 +280,23 @@ module apb_regs
   assign write_status = request_event && request_write && (request_addr == ADDR_STATUS);
   assign clear_counters = write_ctrl && request_word[2];
 
+  // Show the BIST results only once the test state is idle again
+  // Busy rises in the clock after the request and falls after the memory test has reported,
+  // so busy and the three results change together.
+  assign bist_done_shown = bist_done && !bist_busy;
+  assign bist_fail_shown = bist_fail && !bist_busy;
+  assign bist_fail_flags_shown = bist_busy ? 16'd0 : bist_fail_flags;
+
   // Select the read value
   always_comb begin
     read_value = 32'd0;
     case (request_addr)
       ADDR_CTRL: read_value = {31'd0, enable};
-      ADDR_STATUS: read_value = {26'd0, datapath_idle, length_error_seen, header_error_seen, bist_fail, bist_done, bist_busy};
+      ADDR_STATUS: read_value = {26'd0, datapath_idle, length_error_seen, header_error_seen, bist_fail_shown, bist_done_shown, bist_busy};
       ADDR_BLOCKS_IN: read_value = {16'd0, blocks_in};
       ADDR_BLOCKS_OUT: read_value = {16'd0, blocks_out};
       ADDR_BLOCKS_DROPPED: read_value = {16'd0, blocks_dropped};
-      ADDR_BIST_FAIL: read_value = {16'd0, bist_fail_flags};
+      ADDR_BIST_FAIL: read_value = {16'd0, bist_fail_flags_shown};
       default: begin
         if (mode_select_held(request_addr)) begin
           read_value = mode_word(mode_table[mode_index]);
@@ -364,9 +374,8 @@ module apb_regs
       if (block_out) begin
         blocks_out <= blocks_out + 16'd1;
       end
-      if (header_error || length_error) begin
-        blocks_dropped <= blocks_dropped + 16'd1;
-      end
+      // A newer block's header error and an older block's length error can fall in one clock
+      blocks_dropped <= blocks_dropped + 16'(header_error) + 16'(length_error);
     end
   end
 

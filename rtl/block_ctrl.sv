@@ -810,8 +810,9 @@ module block_ctrl
     end
   end
 
+  // A header taken in the clock of the request shows only as hdr_valid in the next clock.
   assign datapath_idle = (slot_state[0] == SLOT_FREE) && (slot_state[1] == SLOT_FREE)
-                         && !lookup_valid && !fetch_valid && !check_valid && !path_busy
+                         && !hdr_valid && !lookup_valid && !fetch_valid && !check_valid && !path_busy
                          && (cell_busy == '0) && (queue_count == 3'd0) && !delay_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin

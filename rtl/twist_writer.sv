@@ -130,7 +130,8 @@ module twist_writer
       if (beat_accept) begin
         beat_count <= beat_index + 10'd1;
       end
-      enc_tready <= (state_next == STATE_IDLE) ? accept_enable : 1'b1;
+      // A header taken now holds the slot that accept_enable still sees as free
+      enc_tready <= (state_next == STATE_IDLE) ? (accept_enable && !beat_head) : 1'b1;
     end
   end
 
