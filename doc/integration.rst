@@ -272,12 +272,11 @@ are low throughout a core reset, and an APB access to a ``clk``-domain register 
 Memory BIST
 -----------
 
-You start the memory test on all 16 SRAMs by writing 1 to ``CTRL[1]``. The block completes the
-block it is receiving, outputs every buffered block as the frame builder requests it, and then
-runs March C-, which takes about 2600 ``clk`` cycles (estimate). Poll ``STATUS[0]`` until it
-reads 0. ``STATUS[1]`` then reads 1, ``STATUS[2]`` tells whether any macro failed, and
-``BIST_FAIL`` gives each failing macro (bits 7 to 0 the bit banks, bits 15 to 8 the cell banks).
-Traffic resumes with every buffer empty if ``CTRL.enable`` is 1.
+You start the memory test on all 16 SRAMs by writing 1 to ``CTRL[1]`` and poll ``STATUS[0]``
+until it reads 0. The test starts only once the frame builder has taken every buffered block, so
+keep requesting cells. March C- then takes about 2600 ``clk`` cycles (estimate). ``STATUS[2]``
+and ``BIST_FAIL`` give the result. The steps and the result bits are in the interface
+specification.
 
 Scan test
 ---------

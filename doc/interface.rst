@@ -227,15 +227,17 @@ is ignored, so a header costs no beat.
 
 * during core reset,
 * at a header beat, while ``CTRL.enable`` is 0,
-* at a header beat, while no bit-bank slot is free,
+* at a header beat, while the next bit-bank slot in turn is not free,
 * at a header beat, from a BIST request until the BIST has ended.
 
-The block holds two bit-bank slots, and a slot is free again once the block in it has been
-read into the cell buffer. At ``LANES`` = 2 the cell buffer holds four blocks. When all four
-hold blocks that the frame builder has not yet taken in full, the bit-bank slots still take
-two more blocks, and ``enc_tready`` is low at the header after those two. It stays low until
-the frame builder has taken the last group of the oldest block and the next block has been
-read into the freed place. No header is refused while a bit-bank slot is free.
+The block holds two bit-bank slots. Blocks take the two slots in turn, dropped blocks too. A
+slot is free again once its block has been read into the cell buffer. A dropped block's slot is
+free again a few clocks after its last beat, or after beat 1012 where ``enc_tlast`` is missing.
+At ``LANES`` = 2 the cell buffer holds four blocks. When all four hold blocks that the frame
+builder has not yet taken in full, the bit-bank slots still take two more blocks, and
+``enc_tready`` is low at the header after those two. It stays low until the frame builder has
+taken the last group of the oldest block and the next block has been read into the freed place.
+No header waits more than a few clocks while the next slot in turn is free.
 
 Once a header beat is taken, the block's beats are taken at one beat a clock up to its
 ``enc_tlast``. After a
@@ -317,8 +319,9 @@ in cycle t only if a request in cycle t can be served. These rules follow:
 * ``fb_avail`` is low during core reset, while BIST runs, and after the drain that precedes BIST.
 
 In sustained traffic of one modulation, and at ``LANES`` = 2 in traffic that alternates
-256-QAM and QPSK blocks, ``fb_avail`` stays high except for at most a few clocks per block. You
-must sample it every clock.
+256-QAM and QPSK blocks, the block delivers at least 995 cells per lane per 1000 clocks over the
+plan's rate window (Verification). A single block can still wait up to 23 clocks, with
+``fb_avail`` low meanwhile. You must sample it every clock.
 
 Lanes and flags
 ~~~~~~~~~~~~~~~
@@ -384,7 +387,7 @@ Map
    * - 0x014
      - STATUS
      - clk
-     - RO, W1C on [7:3]
+     - RO, W1C on [4:3]
      - 0x0000_0020
      - [0] BIST busy, [1] BIST done, [2] BIST fail, [3] header error, [4] length error,
        [5] datapath idle
@@ -411,7 +414,8 @@ Map
      - clk
      - RO
      - 0x0000_0000
-     - [7:0] bit banks 0 to 7, [15:8] cell banks 0 to 7
+     - [7:0] bit banks 0 to 7, [15:8] cell banks 0 to 4 x ``LANES`` - 1. The bits of banks
+       that the build lacks read 0.
    * - 0x100 + 4c
      - MODE[c]
      - clk
@@ -422,20 +426,23 @@ Map
 Fields
 ~~~~~~
 
-``APB_STATUS[0]`` is 1 from the start of a core reset until the core's reset synchroniser has
-released and that release has passed two ``pclk`` stages. The core registers leave reset one
-``clk`` edge after the synchroniser, at least 12.9 ns before the flag can fall, so an access
-that the flag lets through finds the core running. After ``presetn`` alone it reads 0,
-and a ``clk``-domain register answers from the first access. After both resets, or after
-``rst_n`` alone, poll it until it reads 0 before you access a ``clk``-domain register.
+``APB_STATUS[0]`` rises at the second ``pclk`` edge after ``rst_n`` falls. An access to a
+``clk``-domain register in that window still ends with ``apb_pslverr`` = 1. The flag falls once
+the core's reset synchroniser has released and that release has passed two ``pclk`` stages. The
+core registers leave reset one ``clk`` edge after the synchroniser, at least 12.9 ns before the
+flag can fall, so an access that the flag lets through finds the core running. After ``presetn``
+alone it reads 0, and a ``clk``-domain register answers from the first access. After both
+resets, or after ``rst_n`` alone, poll it until it reads 0 before you access a ``clk``-domain
+register.
 
 ``CTRL.enable`` lets new blocks in. It is 0 after a core reset, so ``enc_tready`` stays low
 until you set it. ``CTRL[2]`` clears BLOCKS_IN, BLOCKS_OUT and BLOCKS_DROPPED.
 
 ``STATUS[0]`` is high from a BIST request until the BIST has ended. ``STATUS[1]`` and
 ``STATUS[2]`` give the last BIST's result and clear when a new BIST starts. ``STATUS[3]`` and
-``STATUS[4]`` are sticky and cleared by writing 1. ``STATUS[5]`` is live and is high when no block
-is being received, held or output.
+``STATUS[4]`` are sticky. ``STATUS[5]`` is live and is high when no block is being received,
+held or output. While the beats of a dropped block are taken, ``STATUS[5]`` may read either
+value.
 
 Every block presented counts in exactly one of BLOCKS_IN and BLOCKS_DROPPED. BLOCKS_IN counts a
 block when it has been received whole with a good header and length. BLOCKS_OUT counts a block
@@ -508,7 +515,8 @@ Memory BIST
 You start the memory test by writing 1 to ``CTRL[1]``. The block then goes through these steps:
 
 #. ``STATUS[0]`` rises, and ``STATUS[1]``, ``STATUS[2]`` and BIST_FAIL clear.
-#. The block stops taking new blocks. A block already being received is completed.
+#. The block stops taking new blocks. A block already being received is completed. The beats
+   discarded after a missing ``enc_tlast`` may be taken while March C- runs.
 #. Every buffered block is output as the frame builder requests it. BIST waits for this drain
    as long as it takes.
 #. March C- runs on all 16 macros at once, in the elements up(w0), up(r0,w1), up(r1,w0),
@@ -561,7 +569,7 @@ fall of the reset, with one edge more where a first stage resolves late.
      - Edges
      - Time
    * - ``rst_n``
-     - The APB side's in-reset flag falls (2 edges), the pending access ends and the request
+     - The APB side's in-reset flag rises (2 edges), the pending access ends and the request
        toggle is cleared (3), and the acknowledge toggle that ``rst_n`` cleared passes the
        acknowledge synchroniser and its two delay stages under the flag (4)
      - ``pclk``
@@ -624,8 +632,7 @@ outcomes are allowed, the order is free and the bench accepts either.
    * - APB write that has completed before a header beat is presented
      - The header uses the new entry.
    * - BIST requested in mid-traffic
-     - The block being received is completed, buffered blocks are output on request, then BIST
-       runs and traffic resumes afterwards with every buffer empty.
+     - As in Memory BIST, steps 2 to 6.
    * - BIST requested in the same cycle as a header beat is taken
      - Order free. That block is either completed before BIST or waits until after it.
    * - APB access to a ``clk``-domain register during core reset

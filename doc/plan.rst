@@ -1641,8 +1641,8 @@ they should be added.
      - run ``mixed``, ``mixed_rate_permille`` at least 995 and the block-out cycles it prints
    * - All four slots busy
      - The writer and the row reader wait, up to two more blocks are received into the bit
-       slots, and ``enc_tready`` is low from the header after those two. No header is refused
-       while a bit slot is free, and traffic resumes bit-exact.
+       slots, and ``enc_tready`` is low from the header after those two. Traffic resumes
+       bit-exact.
      - a ``backpressure`` case of mixed blocks with a request gap longer than two QPSK reads,
        which checks that the first refused header comes when both bit slots hold blocks and
        all four cell slots are busy (to be added to the bench)
