@@ -133,6 +133,10 @@ module yacuiba_bicm_tb;
   );
 
   // Run state
+  // A run names its tests in +test, separated by commas, and runs them in turn.
+  string run_name;
+  string run_tests [$];
+  int test_index = 0;
   string test_name;
   real period_ns = 7.142;
   real clk_half_ns = 3.571;
@@ -254,12 +258,16 @@ module yacuiba_bicm_tb;
     $finish;
   endfunction
 
-  // Print the verdict
+  // Print the verdict, or return to start the run's next test
   task automatic finish_run();
     if (bench_over) begin
       return;
     end
-    $display("run %s ends at %t after %0d clk cycles with %0d errors (%0d group mismatches)", test_name, $realtime, cycle,
+    if (test_index < run_tests.size() - 1) begin
+      $display("test %s ends at %t after %0d clk cycles with %0d errors so far", test_name, $realtime, cycle, error_count);
+      return;
+    end
+    $display("run %s ends at %t after %0d clk cycles with %0d errors (%0d group mismatches)", run_name, $realtime, cycle,
              error_count, mismatch_count);
     bench_over = 1;
     if (error_count == 0) begin
@@ -2233,6 +2241,18 @@ module yacuiba_bicm_tb;
     check_counters(expected_blocks, 0);
   endtask
 
+  // Split the run's test list at its commas
+  function automatic void split_tests(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        run_tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // Select the run
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -2240,26 +2260,30 @@ module yacuiba_bicm_tb;
       clk_half_ns = period_ns / 2.0;
     end
     clk_half_ns = period_ns / 2.0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
     end
-    $display("run %s, clk period %0.3f ns, pclk period %0.1f ns", test_name, period_ns, PCLK_PERIOD_NS);
-    case (test_name)
-      "smoke": run_smoke();
-      "workload": run_workload();
-      "modes": run_modes();
-      "mixed": run_mixed();
-      "random": run_random();
-      "backpressure": run_backpressure();
-      "bad_headers": run_bad_headers();
-      "ti_boundary": run_ti_boundary();
-      "bist": run_bist();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "reset_both": run_reset_both();
-      "shift": run_shift();
-      default: abort_run($sformatf("unknown test %s", test_name));
-    endcase
+    $display("run %s, clk period %0.3f ns, pclk period %0.1f ns", run_name, period_ns, PCLK_PERIOD_NS);
+    split_tests(run_name);
+    for (test_index = 0; test_index < run_tests.size(); test_index++) begin
+      test_name = run_tests[test_index];
+      case (test_name)
+        "smoke": run_smoke();
+        "workload": run_workload();
+        "modes": run_modes();
+        "mixed": run_mixed();
+        "random": run_random();
+        "backpressure": run_backpressure();
+        "bad_headers": run_bad_headers();
+        "ti_boundary": run_ti_boundary();
+        "bist": run_bist();
+        "reset_core": run_reset_core();
+        "reset_apb": run_reset_apb();
+        "reset_both": run_reset_both();
+        "shift": run_shift();
+        default: abort_run($sformatf("unknown test %s", test_name));
+      endcase
+    end
   end
 
 endmodule
