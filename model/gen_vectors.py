@@ -309,6 +309,27 @@ def case_scan_memory():
     return case
 
 
+def case_one_beat_block():
+    """Blocks of one beat between good blocks, behind traffic and after the output has drained.
+
+    The bench holds headers 3 and 5, the one-beat blocks after a drain, until the datapath is
+    idle. The last one-beat block has an index beyond N, so it is a header error."""
+    case = CaseBuilder(seed=1001)
+    case.mode(0, RATE_2_3, True, 20, 1)
+    case.mode(1, RATE_3_5, False, 20, 1)
+    case.enable()
+    case.block(0, QAM16, 3)
+    case.block(0, QAM16, 5, last_beat=0)
+    case.block(1, QAM16, 4)
+    case.block(0, QPSK, 6, last_beat=0)
+    case.block(1, QPSK, 7)
+    case.block(0, QAM64, 8, last_beat=0)
+    case.block(1, QAM64, 9)
+    case.block(0, QAM16, 25, last_beat=0)
+    case.block(1, QAM16, 10)
+    return case
+
+
 CASES = {
     "smoke": case_smoke,
     "workload_256qam": case_workload_256qam,
@@ -320,6 +341,7 @@ CASES = {
     "large_index": case_large_index,
     "slot_gap": case_slot_gap,
     "scan_memory": case_scan_memory,
+    "one_beat_block": case_one_beat_block,
 }
 
 # The bench run random loads the case of its +seed
@@ -424,6 +446,7 @@ SINGLE_LANE_CASES = {
     "table_change": case_table_change_single_lane,
     "slot_gap": case_slot_gap,
     "scan_memory": case_scan_memory,
+    "one_beat_block": case_one_beat_block,
 }
 SINGLE_LANE_SEEDS = (2024,)
 for random_seed in SINGLE_LANE_SEEDS:

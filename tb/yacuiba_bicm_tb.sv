@@ -133,7 +133,8 @@ module yacuiba_bicm_tb;
   );
 
   // Run state
-  // A run names its tests in +test, separated by commas, and runs them in turn.
+  // A run names its tests in +test, separated by commas, and runs them in turn. Sign-off takes
+  // twelve runs at most, so there each fault test follows a related test in its run.
   string run_name;
   string run_tests [$];
   int test_index = 0;
@@ -2241,6 +2242,109 @@ module yacuiba_bicm_tb;
     check_counters(expected_blocks, 0);
   endtask
 
+  // Reset both domains for the next test of a run
+  // rst_n clears the mode table, so the shadow copy is cleared with it.
+  task automatic begin_test(input string name);
+    $display("test %s starts at cycle %0d", name, cycle);
+    arm_watchdog(20000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      mode_shadow[c] = '0;
+    end
+    stream_pause_header = -1;
+    request_limit = -1;
+    gaps_on = 0;
+    remap_on = 0;
+    reset_all();
+    reset_scoreboard();
+    reset_framing();
+  endtask
+
+  // Wait for the expected groups up to a count, or stop the run
+  task automatic wait_groups(input int count, input int clocks, input string what);
+    longint limit;
+    longint low_before;
+    limit = cycle + clocks;
+    low_before = avail_low_total;
+    while (expected_index < count && cycle < limit) begin
+      @(negedge clk);
+    end
+    if (expected_index < count) begin
+      abort_run($sformatf("%s: %0d of %0d expected groups out after %0d clocks, fb_avail low for %0d of them", what,
+                          expected_index, count, clocks, avail_low_total - low_before));
+    end
+  endtask
+
+  // Poll STATUS until the datapath is idle and no BIST runs
+  task automatic wait_datapath_idle(input string what);
+    logic [31:0] value;
+    for (int polls = 0; polls < 500; polls++) begin
+      apb_read(REG_STATUS, value);
+      if (value[5] && !value[0]) begin
+        return;
+      end
+    end
+    abort_run($sformatf("%s: STATUS still reads 0x%08h after 500 reads, not idle", what, value));
+  endtask
+
+  // Check that every block presented counts once, in BLOCKS_IN or in BLOCKS_DROPPED
+  task automatic check_block_counts(input string what);
+    logic [31:0] blocks_in;
+    logic [31:0] dropped;
+    apb_read(REG_BLOCKS_IN, blocks_in);
+    apb_read(REG_BLOCKS_DROPPED, dropped);
+    $display("%s: %0d blocks presented, BLOCKS_IN reads %0d and BLOCKS_DROPPED %0d", what, headers_consumed, blocks_in,
+             dropped);
+    if (blocks_in !== 32'(blocks_good) || dropped !== 32'(blocks_dropped)) begin
+      report_error($sformatf("%s: BLOCKS_IN reads %0d and BLOCKS_DROPPED %0d, expected %0d and %0d for %0d blocks presented",
+                             what, blocks_in, dropped, blocks_good, blocks_dropped, headers_consumed));
+    end
+  endtask
+
+  // Check the sticky error bits of STATUS against the framing model
+  task automatic check_error_bits(input string what);
+    logic [31:0] value;
+    apb_read(REG_STATUS, value);
+    if (value[3] !== header_error_seen || value[4] !== length_error_seen) begin
+      report_error($sformatf("%s: STATUS reads 0x%08h, header and length error bits expected %b and %b", what, value,
+                             header_error_seen, length_error_seen));
+    end
+  endtask
+
+  // One-beat blocks behind a good block, after a drain and with a header error
+  // Headers 3 and 5 are the one-beat blocks that follow a drain, so each is held until the
+  // blocks before it are out and STATUS shows the datapath idle.
+  task automatic check_one_beat_block();
+    begin_test("one_beat_block");
+    load_case("one_beat_block");
+    stream_pause_header = 3;
+    start_case(1);
+    for (int header = 3; header <= 5; header += 2) begin
+      wait (stream_held_at == header);
+      wait_groups(block_groups_end[blocks_good - 1], 20000, $sformatf("one_beat_block: blocks before header %0d", header));
+      wait_datapath_idle($sformatf("one_beat_block: before header %0d", header));
+      $display("one_beat_block: datapath idle at cycle %0d, header %0d follows", cycle, header);
+      stream_pause_header = header == 3 ? 5 : -1;
+    end
+    finish_case();
+    check_counters(expected_blocks, blocks_dropped);
+    check_block_counts("one_beat_block");
+    check_error_bits("one_beat_block");
+  endtask
+
+  // Run a fault test, on its own or after the run's earlier tests
+  // Only a run's first test prints the cycle figure, so that sign-off reads one per run.
+  task automatic run_fault_test();
+    longint start_cycle;
+    start_cycle = cycle;
+    case (test_name)
+      "one_beat_block": check_one_beat_block();
+    endcase
+    if (test_index == 0) begin
+      $display("FIGURE cycles %0d", cycle - start_cycle);
+    end
+    finish_run();
+  endtask
+
   // Split the run's test list at its commas
   function automatic void split_tests(input string list);
     int start;
@@ -2281,6 +2385,7 @@ module yacuiba_bicm_tb;
         "reset_apb": run_reset_apb();
         "reset_both": run_reset_both();
         "shift": run_shift();
+        "one_beat_block": run_fault_test();
         default: abort_run($sformatf("unknown test %s", test_name));
       endcase
     end
