@@ -64,7 +64,7 @@
       "+test=mixed",
       "+test=random +seed=5147",
       "+test=backpressure",
-      "+test=bad_headers,one_beat_block",
+      "+test=bad_headers,one_beat_block,drop_count",
       "+test=ti_boundary",
       "+test=bist",
       "+test=reset_core",

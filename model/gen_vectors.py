@@ -330,6 +330,24 @@ def case_one_beat_block():
     return case
 
 
+def case_drop_count():
+    """A good block, then eight short blocks whose header and length errors can meet in one clock."""
+    case = CaseBuilder(seed=1003)
+    case.mode(0, RATE_1_2, True, 1023, 1)
+    case.mode(1, RATE_1_2, True, 1023, 1, enable=False)
+    case.enable()
+    case.block(0, QAM16, 0)
+    short_blocks = (
+        (0, QAM256, 4), (0, QPSK, 2), (0, QAM64, 4),
+        (1, QPSK, 2), (1, QAM16, 3),
+        (0, QAM64, 2), (0, QAM16, 2),
+        (1, QPSK, 3),
+    )
+    for channel, modulation, beats in short_blocks:
+        case.block(channel, modulation, 1022, last_beat=beats - 1)
+    return case
+
+
 CASES = {
     "smoke": case_smoke,
     "workload_256qam": case_workload_256qam,
@@ -342,6 +360,7 @@ CASES = {
     "slot_gap": case_slot_gap,
     "scan_memory": case_scan_memory,
     "one_beat_block": case_one_beat_block,
+    "drop_count": case_drop_count,
 }
 
 # The bench run random loads the case of its +seed
@@ -447,6 +466,7 @@ SINGLE_LANE_CASES = {
     "slot_gap": case_slot_gap,
     "scan_memory": case_scan_memory,
     "one_beat_block": case_one_beat_block,
+    "drop_count": case_drop_count,
 }
 SINGLE_LANE_SEEDS = (2024,)
 for random_seed in SINGLE_LANE_SEEDS:

@@ -2331,6 +2331,23 @@ module yacuiba_bicm_tb;
     check_error_bits("one_beat_block");
   endtask
 
+  // Eight short blocks after a good one, header and length errors mixed
+  // The 3000 idle clocks give any late count time to land before the counters are read.
+  task automatic check_drop_count();
+    begin_test("drop_count");
+    load_case("drop_count");
+    start_case(1);
+    finish_case();
+    repeat (3000) @(negedge clk);
+    if (blocks_good != 1 || blocks_dropped != 8) begin
+      report_error($sformatf("drop_count: the case holds %0d good and %0d dropped blocks by the framing rules, expected 1 and 8",
+                             blocks_good, blocks_dropped));
+    end
+    check_counters(expected_blocks, blocks_dropped);
+    check_block_counts("drop_count");
+    check_error_bits("drop_count");
+  endtask
+
   // Run a fault test, on its own or after the run's earlier tests
   // Only a run's first test prints the cycle figure, so that sign-off reads one per run.
   task automatic run_fault_test();
@@ -2338,6 +2355,7 @@ module yacuiba_bicm_tb;
     start_cycle = cycle;
     case (test_name)
       "one_beat_block": check_one_beat_block();
+      "drop_count": check_drop_count();
     endcase
     if (test_index == 0) begin
       $display("FIGURE cycles %0d", cycle - start_cycle);
@@ -2385,7 +2403,7 @@ module yacuiba_bicm_tb;
         "reset_apb": run_reset_apb();
         "reset_both": run_reset_both();
         "shift": run_shift();
-        "one_beat_block": run_fault_test();
+        "one_beat_block", "drop_count": run_fault_test();
         default: abort_run($sformatf("unknown test %s", test_name));
       endcase
     end
