@@ -66,7 +66,7 @@
       "+test=backpressure",
       "+test=bad_headers,one_beat_block,drop_count",
       "+test=ti_boundary",
-      "+test=bist",
+      "+test=bist,bist_at_header",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -330,6 +330,16 @@ def case_one_beat_block():
     return case
 
 
+def case_bist_at_header():
+    """Nine 256-QAM blocks, one for each offset of the header after a BIST request."""
+    case = CaseBuilder(seed=1002)
+    case.mode(0, RATE_3_4, True, 5, 1)
+    case.enable()
+    for _ in range(9):
+        case.block(0, QAM256, 1)
+    return case
+
+
 def case_drop_count():
     """A good block, then eight short blocks whose header and length errors can meet in one clock."""
     case = CaseBuilder(seed=1003)
@@ -360,6 +370,7 @@ CASES = {
     "slot_gap": case_slot_gap,
     "scan_memory": case_scan_memory,
     "one_beat_block": case_one_beat_block,
+    "bist_at_header": case_bist_at_header,
     "drop_count": case_drop_count,
 }
 
@@ -466,6 +477,7 @@ SINGLE_LANE_CASES = {
     "slot_gap": case_slot_gap,
     "scan_memory": case_scan_memory,
     "one_beat_block": case_one_beat_block,
+    "bist_at_header": case_bist_at_header,
     "drop_count": case_drop_count,
 }
 SINGLE_LANE_SEEDS = (2024,)

@@ -2242,6 +2242,10 @@ module yacuiba_bicm_tb;
     check_counters(expected_blocks, 0);
   endtask
 
+  // Offsets of the header after a BIST request's setup phase in run bist_at_header, in clk cycles
+  localparam int HEADER_OFFSET_FIRST = 2;
+  localparam int HEADER_OFFSET_LAST = 10;
+
   // Reset both domains for the next test of a run
   // rst_n clears the mode table, so the shadow copy is cleared with it.
   task automatic begin_test(input string name);
@@ -2310,6 +2314,30 @@ module yacuiba_bicm_tb;
     end
   endtask
 
+  // Wait for a falling pclk edge whose next rising edge lands at a set fraction of the clk period
+  // A write started there reaches the core at the same clk edge, counted from its setup phase,
+  // every time. The five falling edges ahead cover the clk period in steps of a fifth.
+  task automatic align_pclk(input real fraction);
+    real clk_period;
+    real distance;
+    real best_distance;
+    int best;
+    clk_period = 2.0 * clk_half_ns;
+    @(negedge pclk);
+    best = 0;
+    best_distance = clk_period;
+    for (int ahead = 0; ahead < 5; ahead++) begin
+      distance = $realtime + (real'(ahead) + 0.5) * PCLK_PERIOD_NS - clk_rise_time - fraction * clk_period;
+      distance = distance - clk_period * $floor(distance / clk_period + 0.5);
+      distance = distance < 0.0 ? -distance : distance;
+      if (distance < best_distance) begin
+        best = ahead;
+        best_distance = distance;
+      end
+    end
+    repeat (best) @(negedge pclk);
+  endtask
+
   // One-beat blocks behind a good block, after a drain and with a header error
   // Headers 3 and 5 are the one-beat blocks that follow a drain, so each is held until the
   // blocks before it are out and STATUS shows the datapath idle.
@@ -2329,6 +2357,105 @@ module yacuiba_bicm_tb;
     check_counters(expected_blocks, blocks_dropped);
     check_block_counts("one_beat_block");
     check_error_bits("one_beat_block");
+  endtask
+
+  // BIST requested with a header presented at each offset after the request's setup phase
+  // Each request starts at the same pclk phase, so the core applies it at the same clk edge
+  // counted from the setup phase, and the offsets step through that edge one clock at a time.
+  // Every header up to the one taken at that edge must have its block out before the BIST
+  // ends, and every later header must wait for the BIST's end.
+  task automatic check_bist_at_header();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int waits;
+    longint setup_cycle;
+    longint busy_read_cycle;
+    longint done_cycle;
+    longint read_start;
+    bit drained;
+    bit waited;
+    string outcome;
+    int last_drained;
+    int first_waited;
+    begin_test("bist_at_header");
+    load_case("bist_at_header");
+    if (expected_blocks != HEADER_OFFSET_LAST - HEADER_OFFSET_FIRST + 1) begin
+      abort_run($sformatf("bist_at_header: the case has %0d blocks, one for each of offsets %0d to %0d expected", expected_blocks,
+                          HEADER_OFFSET_FIRST, HEADER_OFFSET_LAST));
+    end
+    stream_pause_header = 0;
+    start_case(1);
+    last_drained = 0;
+    first_waited = 0;
+    for (int offset = HEADER_OFFSET_FIRST; offset <= HEADER_OFFSET_LAST; offset++) begin
+      int block;
+      block = offset - HEADER_OFFSET_FIRST;
+      wait (stream_held_at == block);
+      wait_datapath_idle($sformatf("bist_at_header: before offset %0d", offset));
+
+      // Request BIST and present the header at the offset-th falling clk edge
+      align_pclk(0.5);
+      setup_cycle = cycle;
+      fork
+        apb_transfer(1, REG_CTRL, 32'h3, rdata, slverr, aborted, waits, 1);
+        begin
+          // Release 1 ns after the edge, so that the stream driver sees it at the next one
+          repeat (offset - 1) @(negedge clk);
+          #1;
+          stream_pause_header = block + 1;
+        end
+      join
+
+      // Read STATUS back to back until the BIST has ended
+      busy_read_cycle = setup_cycle;
+      forever begin
+        read_start = cycle;
+        apb_read(REG_STATUS, value);
+        if (!value[0]) begin
+          break;
+        end
+        busy_read_cycle = read_start;
+        if (cycle - setup_cycle > 30000) begin
+          abort_run($sformatf("bist_at_header: offset %0d: BIST still busy 30000 clocks after the request", offset));
+        end
+      end
+      done_cycle = cycle;
+      if (value[2:1] !== 2'b01) begin
+        report_error($sformatf("bist_at_header: offset %0d: STATUS after the BIST reads 0x%08h, expected done and no fail",
+                               offset, value));
+      end
+
+      // Sort the outcome, then check the block's groups
+      drained = eob_cycle[block] >= 0 && eob_cycle[block] <= done_cycle;
+      waited = header_cycle[block] < 0 || header_cycle[block] > busy_read_cycle;
+      outcome = drained ? "block out before the BIST" : (waited ? "header held until the BIST ended" : "neither");
+      $display("bist_at_header: offset %0d: header taken at cycle %0d, %0d after the setup phase, BIST ended by cycle %0d, %s",
+               offset, header_cycle[block], header_cycle[block] - setup_cycle, done_cycle, outcome);
+      if (!drained && !waited) begin
+        report_error($sformatf("bist_at_header: offset %0d: header taken at cycle %0d, %0d clocks after the request's setup phase, while BIST was busy (busy read at cycle %0d), and the block was not out before the BIST ended",
+                               offset, header_cycle[block], header_cycle[block] - setup_cycle, busy_read_cycle));
+      end
+      wait_groups(block_groups_end[block], 8000, $sformatf("bist_at_header: offset %0d: block %0d after the BIST", offset,
+                                                           block));
+      if (drained) begin
+        last_drained = offset;
+      end else if (first_waited == 0) begin
+        first_waited = offset;
+      end
+    end
+    stream_pause_header = -1;
+    finish_case();
+    check_counters(expected_blocks, 0);
+
+    // Check that the offsets stepped through the clock of the request once
+    $display("bist_at_header: blocks out before the BIST up to offset %0d, headers held from offset %0d", last_drained,
+             first_waited);
+    if (last_drained == 0 || first_waited != last_drained + 1) begin
+      report_error($sformatf("bist_at_header: offsets %0d to %0d did not pass the request's clock once (last block out first at offset %0d, first header held at offset %0d)",
+                             HEADER_OFFSET_FIRST, HEADER_OFFSET_LAST, last_drained, first_waited));
+    end
   endtask
 
   // Eight short blocks after a good one, header and length errors mixed
@@ -2355,6 +2482,7 @@ module yacuiba_bicm_tb;
     start_cycle = cycle;
     case (test_name)
       "one_beat_block": check_one_beat_block();
+      "bist_at_header": check_bist_at_header();
       "drop_count": check_drop_count();
     endcase
     if (test_index == 0) begin
@@ -2403,7 +2531,7 @@ module yacuiba_bicm_tb;
         "reset_apb": run_reset_apb();
         "reset_both": run_reset_both();
         "shift": run_shift();
-        "one_beat_block", "drop_count": run_fault_test();
+        "one_beat_block", "bist_at_header", "drop_count": run_fault_test();
         default: abort_run($sformatf("unknown test %s", test_name));
       endcase
     end
