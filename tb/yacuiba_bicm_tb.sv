@@ -2246,6 +2246,9 @@ module yacuiba_bicm_tb;
   localparam int HEADER_OFFSET_FIRST = 2;
   localparam int HEADER_OFFSET_LAST = 10;
 
+  // pclk phases of the BIST requests in run bist_status_end
+  localparam int REQUEST_PHASES = 5;
+
   // Reset both domains for the next test of a run
   // rst_n clears the mode table, so the shadow copy is cleared with it.
   task automatic begin_test(input string name);
@@ -2458,6 +2461,61 @@ module yacuiba_bicm_tb;
     end
   endtask
 
+  // STATUS read back to back across the end of each of a set of BISTs on the idle datapath
+  // The reads sample the core once per read length, so the requests sweep the pclk phase and
+  // the gap before the first read, which moves the samples across every clk edge at the end.
+  task automatic check_bist_status_end();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int waits;
+    int read_pclks;
+    int reads;
+    int busy_reads;
+    int bists;
+    begin_test("bist_status_end");
+
+    // Measure a STATUS read in pclk cycles
+    apb_transfer(0, REG_STATUS, 32'h0, rdata, slverr, aborted, waits);
+    read_pclks = waits + 2;
+    $display("bist_status_end: a STATUS read takes %0d pclk cycles", read_pclks);
+    arm_watchdog(longint'(REQUEST_PHASES * read_pclks) * 4000 + 20000);
+    bists = 0;
+    for (int phase = 0; phase < REQUEST_PHASES; phase++) begin
+      for (int gap = 0; gap < read_pclks; gap++) begin
+        align_pclk((real'(phase) + 0.5) / real'(REQUEST_PHASES));
+        apb_transfer(1, REG_CTRL, 32'h2, rdata, slverr, aborted, waits, 1);
+        repeat (gap) @(negedge pclk);
+        reads = 0;
+        busy_reads = 0;
+        do begin
+          apb_transfer(0, REG_STATUS, 32'h0, value, slverr, aborted, waits, 1);
+          reads++;
+          if (slverr) begin
+            report_error($sformatf("bist_status_end: STATUS read %0d after the request ended with apb_pslverr", reads));
+          end
+          if (value[0]) begin
+            busy_reads++;
+          end
+          if (value[0] && value[1]) begin
+            report_error($sformatf("bist_status_end: phase %0d, gap %0d: STATUS read %0d after the request reads 0x%08h, busy and done together",
+                                   phase, gap, reads, value));
+          end else if (value[5:0] !== 6'h21 && value[5:0] !== 6'h22) begin
+            report_error($sformatf("bist_status_end: phase %0d, gap %0d: STATUS read %0d after the request reads 0x%08h, expected 0x21 or 0x22",
+                                   phase, gap, reads, value));
+          end
+        end while (value[0] && reads < 2000);
+        if (busy_reads == 0) begin
+          report_error($sformatf("bist_status_end: phase %0d, gap %0d: the first STATUS read after the request shows no BIST busy",
+                                 phase, gap));
+        end
+        bists++;
+      end
+    end
+    $display("bist_status_end: %0d BISTs, each read back to back to its end", bists);
+  endtask
+
   // Eight short blocks after a good one, header and length errors mixed
   // The 3000 idle clocks give any late count time to land before the counters are read.
   task automatic check_drop_count();
@@ -2483,6 +2541,7 @@ module yacuiba_bicm_tb;
     case (test_name)
       "one_beat_block": check_one_beat_block();
       "bist_at_header": check_bist_at_header();
+      "bist_status_end": check_bist_status_end();
       "drop_count": check_drop_count();
     endcase
     if (test_index == 0) begin
@@ -2531,7 +2590,7 @@ module yacuiba_bicm_tb;
         "reset_apb": run_reset_apb();
         "reset_both": run_reset_both();
         "shift": run_shift();
-        "one_beat_block", "bist_at_header", "drop_count": run_fault_test();
+        "one_beat_block", "bist_at_header", "bist_status_end", "drop_count": run_fault_test();
         default: abort_run($sformatf("unknown test %s", test_name));
       endcase
     end
