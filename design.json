@@ -66,7 +66,7 @@
       "+test=backpressure",
       "+test=bad_headers,one_beat_block,drop_count",
       "+test=ti_boundary",
-      "+test=bist,bist_at_header,bist_status_end",
+      "+test=bist,bist_at_header,bist_status_end,bist_results_clear",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

@@ -1649,10 +1649,9 @@ module yacuiba_bicm_tb;
     finish_run();
   endtask
 
-  // Run BIST in capture mode, then again in function mode
-  // The collars hold every macro's test enable low in scan mode, so no macro can be read and
-  // each one must be reported failed. The next BIST in function mode clears the flags.
-  task automatic check_scan_bist();
+  // Run BIST in capture mode and expect every macro reported failed
+  // The collars hold every macro's test enable low in scan mode, so no macro can be read.
+  task automatic run_capture_bist();
     logic [31:0] value;
     bit slverr;
     int polls;
@@ -1674,6 +1673,14 @@ module yacuiba_bicm_tb;
                              8 + 4 * LANES));
     end
     set_scan_mode(0);
+  endtask
+
+  // Run BIST in capture mode, then again in function mode
+  // The BIST in function mode must clear the flags of the one in capture mode.
+  task automatic check_scan_bist();
+    logic [31:0] value;
+    int polls;
+    run_capture_bist();
 
     // Check that a BIST in function mode passes again
     apb_write(REG_CTRL, 32'h3);
@@ -2293,6 +2300,17 @@ module yacuiba_bicm_tb;
     abort_run($sformatf("%s: STATUS still reads 0x%08h after 500 reads, not idle", what, value));
   endtask
 
+  // Poll STATUS until BIST busy falls
+  task automatic wait_bist_end(output logic [31:0] value, input string what);
+    for (int polls = 0; polls < 2000; polls++) begin
+      apb_read(REG_STATUS, value);
+      if (!value[0]) begin
+        return;
+      end
+    end
+    abort_run($sformatf("%s: BIST still busy after 2000 STATUS reads", what));
+  endtask
+
   // Check that every block presented counts once, in BLOCKS_IN or in BLOCKS_DROPPED
   task automatic check_block_counts(input string what);
     logic [31:0] blocks_in;
@@ -2516,6 +2534,69 @@ module yacuiba_bicm_tb;
     $display("bist_status_end: %0d BISTs, each read back to back to its end", bists);
   endtask
 
+  // BIST results cleared at the request, behind a held block and after a BIST in capture mode
+  task automatic check_bist_results_clear();
+    logic [31:0] value;
+    logic [31:0] fail_value;
+    begin_test("bist_results_clear");
+
+    // Run a BIST on the idle datapath
+    apb_write(REG_CTRL, 32'h2);
+    wait_bist_end(value, "bist_results_clear: first BIST");
+    if (value[5:0] !== 6'h22) begin
+      report_error($sformatf("bist_results_clear: STATUS after a BIST on the idle datapath reads 0x%08h, expected 0x22", value));
+    end
+
+    // Hold one block with no request, then request BIST behind it
+    load_case("smoke");
+    stream_pause_header = 1;
+    start_case(1, 0);
+    wait (stream_held_at == 1);
+    wait (fb_avail === 1'b1);
+    apb_write(REG_CTRL, 32'h3);
+    repeat (200) @(negedge clk);
+    apb_read(REG_STATUS, value);
+    $display("bist_results_clear: STATUS 200 clocks after the request behind a held block reads 0x%08h", value);
+    if (value[2:0] !== 3'b001) begin
+      report_error($sformatf("bist_results_clear: STATUS 200 clocks after a BIST request behind a held block reads 0x%08h, expected busy with done and fail clear (0x01)",
+                             value));
+    end
+
+    // Resume the requests and check the traffic after the BIST
+    request_limit = -1;
+    wait_bist_end(value, "bist_results_clear: BIST behind a held block");
+    if (value[2:1] !== 2'b01) begin
+      report_error($sformatf("bist_results_clear: STATUS after the BIST behind a held block reads 0x%08h, expected done and no fail",
+                             value));
+    end
+    stream_pause_header = -1;
+    finish_case();
+    check_counters(expected_blocks, 0);
+
+    // Read BIST_FAIL while a BIST runs after one in capture mode
+    arm_watchdog(40000);
+    run_capture_bist();
+    apb_write(REG_CTRL, 32'h3);
+    repeat (1000) @(negedge clk);
+    apb_read(REG_BIST_FAIL, fail_value);
+    apb_read(REG_STATUS, value);
+    $display("bist_results_clear: 1000 clocks after the request BIST_FAIL reads 0x%08h and STATUS 0x%08h", fail_value, value);
+    if (value[0] !== 1'b1) begin
+      report_error($sformatf("bist_results_clear: the BIST had ended within 1000 clocks (STATUS 0x%08h), so BIST_FAIL was not read while it ran",
+                             value));
+    end
+    if (fail_value !== 32'h0 || value[2:1] !== 2'b00) begin
+      report_error($sformatf("bist_results_clear: BIST_FAIL reads 0x%08h and STATUS 0x%08h 1000 clocks after a BIST request, expected 0 and no done or fail",
+                             fail_value, value));
+    end
+    wait_bist_end(value, "bist_results_clear: BIST after capture mode");
+    if (value[2:1] !== 2'b01) begin
+      report_error($sformatf("bist_results_clear: STATUS after the BIST in function mode reads 0x%08h, expected done and no fail",
+                             value));
+    end
+    apb_expect(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "bist_results_clear: BIST_FAIL after the BIST in function mode");
+  endtask
+
   // Eight short blocks after a good one, header and length errors mixed
   // The 3000 idle clocks give any late count time to land before the counters are read.
   task automatic check_drop_count();
@@ -2542,6 +2623,7 @@ module yacuiba_bicm_tb;
       "one_beat_block": check_one_beat_block();
       "bist_at_header": check_bist_at_header();
       "bist_status_end": check_bist_status_end();
+      "bist_results_clear": check_bist_results_clear();
       "drop_count": check_drop_count();
     endcase
     if (test_index == 0) begin
@@ -2590,7 +2672,7 @@ module yacuiba_bicm_tb;
         "reset_apb": run_reset_apb();
         "reset_both": run_reset_both();
         "shift": run_shift();
-        "one_beat_block", "bist_at_header", "bist_status_end", "drop_count": run_fault_test();
+        "one_beat_block", "bist_at_header", "bist_status_end", "bist_results_clear", "drop_count": run_fault_test();
         default: abort_run($sformatf("unknown test %s", test_name));
       endcase
     end
