@@ -309,6 +309,55 @@ def case_scan_memory():
     return case
 
 
+def case_one_beat_block():
+    """Blocks of one beat between good blocks, behind traffic and after the output has drained.
+
+    The bench holds headers 3 and 5, the one-beat blocks after a drain, until the datapath is
+    idle. The last one-beat block has an index beyond N, so it is a header error."""
+    case = CaseBuilder(seed=1001)
+    case.mode(0, RATE_2_3, True, 20, 1)
+    case.mode(1, RATE_3_5, False, 20, 1)
+    case.enable()
+    case.block(0, QAM16, 3)
+    case.block(0, QAM16, 5, last_beat=0)
+    case.block(1, QAM16, 4)
+    case.block(0, QPSK, 6, last_beat=0)
+    case.block(1, QPSK, 7)
+    case.block(0, QAM64, 8, last_beat=0)
+    case.block(1, QAM64, 9)
+    case.block(0, QAM16, 25, last_beat=0)
+    case.block(1, QAM16, 10)
+    return case
+
+
+def case_bist_at_header():
+    """Nine 256-QAM blocks, one for each offset of the header after a BIST request."""
+    case = CaseBuilder(seed=1002)
+    case.mode(0, RATE_3_4, True, 5, 1)
+    case.enable()
+    for _ in range(9):
+        case.block(0, QAM256, 1)
+    return case
+
+
+def case_drop_count():
+    """A good block, then eight short blocks whose header and length errors can meet in one clock."""
+    case = CaseBuilder(seed=1003)
+    case.mode(0, RATE_1_2, True, 1023, 1)
+    case.mode(1, RATE_1_2, True, 1023, 1, enable=False)
+    case.enable()
+    case.block(0, QAM16, 0)
+    short_blocks = (
+        (0, QAM256, 4), (0, QPSK, 2), (0, QAM64, 4),
+        (1, QPSK, 2), (1, QAM16, 3),
+        (0, QAM64, 2), (0, QAM16, 2),
+        (1, QPSK, 3),
+    )
+    for channel, modulation, beats in short_blocks:
+        case.block(channel, modulation, 1022, last_beat=beats - 1)
+    return case
+
+
 CASES = {
     "smoke": case_smoke,
     "workload_256qam": case_workload_256qam,
@@ -320,6 +369,9 @@ CASES = {
     "large_index": case_large_index,
     "slot_gap": case_slot_gap,
     "scan_memory": case_scan_memory,
+    "one_beat_block": case_one_beat_block,
+    "bist_at_header": case_bist_at_header,
+    "drop_count": case_drop_count,
 }
 
 # The bench run random loads the case of its +seed
@@ -424,6 +476,9 @@ SINGLE_LANE_CASES = {
     "table_change": case_table_change_single_lane,
     "slot_gap": case_slot_gap,
     "scan_memory": case_scan_memory,
+    "one_beat_block": case_one_beat_block,
+    "bist_at_header": case_bist_at_header,
+    "drop_count": case_drop_count,
 }
 SINGLE_LANE_SEEDS = (2024,)
 for random_seed in SINGLE_LANE_SEEDS:

@@ -133,6 +133,11 @@ module yacuiba_bicm_tb;
   );
 
   // Run state
+  // A run names its tests in +test, separated by commas, and runs them in turn. Sign-off takes
+  // twelve runs at most, so there each fault test follows a related test in its run.
+  string run_name;
+  string run_tests [$];
+  int test_index = 0;
   string test_name;
   real period_ns = 7.142;
   real clk_half_ns = 3.571;
@@ -254,12 +259,16 @@ module yacuiba_bicm_tb;
     $finish;
   endfunction
 
-  // Print the verdict
+  // Print the verdict, or return to start the run's next test
   task automatic finish_run();
     if (bench_over) begin
       return;
     end
-    $display("run %s ends at %t after %0d clk cycles with %0d errors (%0d group mismatches)", test_name, $realtime, cycle,
+    if (test_index < run_tests.size() - 1) begin
+      $display("test %s ends at %t after %0d clk cycles with %0d errors so far", test_name, $realtime, cycle, error_count);
+      return;
+    end
+    $display("run %s ends at %t after %0d clk cycles with %0d errors (%0d group mismatches)", run_name, $realtime, cycle,
              error_count, mismatch_count);
     bench_over = 1;
     if (error_count == 0) begin
@@ -1640,10 +1649,9 @@ module yacuiba_bicm_tb;
     finish_run();
   endtask
 
-  // Run BIST in capture mode, then again in function mode
-  // The collars hold every macro's test enable low in scan mode, so no macro can be read and
-  // each one must be reported failed. The next BIST in function mode clears the flags.
-  task automatic check_scan_bist();
+  // Run BIST in capture mode and expect every macro reported failed
+  // The collars hold every macro's test enable low in scan mode, so no macro can be read.
+  task automatic run_capture_bist();
     logic [31:0] value;
     bit slverr;
     int polls;
@@ -1665,6 +1673,14 @@ module yacuiba_bicm_tb;
                              8 + 4 * LANES));
     end
     set_scan_mode(0);
+  endtask
+
+  // Run BIST in capture mode, then again in function mode
+  // The BIST in function mode must clear the flags of the one in capture mode.
+  task automatic check_scan_bist();
+    logic [31:0] value;
+    int polls;
+    run_capture_bist();
 
     // Check that a BIST in function mode passes again
     apb_write(REG_CTRL, 32'h3);
@@ -2233,6 +2249,401 @@ module yacuiba_bicm_tb;
     check_counters(expected_blocks, 0);
   endtask
 
+  // Offsets of the header after a BIST request's setup phase in run bist_at_header, in clk cycles
+  localparam int HEADER_OFFSET_FIRST = 2;
+  localparam int HEADER_OFFSET_LAST = 10;
+
+  // pclk phases of the BIST requests in run bist_status_end
+  localparam int REQUEST_PHASES = 5;
+
+  // Reset both domains for the next test of a run
+  // rst_n clears the mode table, so the shadow copy is cleared with it.
+  task automatic begin_test(input string name);
+    $display("test %s starts at cycle %0d", name, cycle);
+    arm_watchdog(20000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      mode_shadow[c] = '0;
+    end
+    stream_pause_header = -1;
+    request_limit = -1;
+    gaps_on = 0;
+    remap_on = 0;
+    reset_all();
+    reset_scoreboard();
+    reset_framing();
+  endtask
+
+  // Wait for the expected groups up to a count, or stop the run
+  task automatic wait_groups(input int count, input int clocks, input string what);
+    longint limit;
+    longint low_before;
+    limit = cycle + clocks;
+    low_before = avail_low_total;
+    while (expected_index < count && cycle < limit) begin
+      @(negedge clk);
+    end
+    if (expected_index < count) begin
+      abort_run($sformatf("%s: %0d of %0d expected groups out after %0d clocks, fb_avail low for %0d of them", what,
+                          expected_index, count, clocks, avail_low_total - low_before));
+    end
+  endtask
+
+  // Poll STATUS until the datapath is idle and no BIST runs
+  task automatic wait_datapath_idle(input string what);
+    logic [31:0] value;
+    for (int polls = 0; polls < 500; polls++) begin
+      apb_read(REG_STATUS, value);
+      if (value[5] && !value[0]) begin
+        return;
+      end
+    end
+    abort_run($sformatf("%s: STATUS still reads 0x%08h after 500 reads, not idle", what, value));
+  endtask
+
+  // Poll STATUS until BIST busy falls
+  task automatic wait_bist_end(output logic [31:0] value, input string what);
+    for (int polls = 0; polls < 2000; polls++) begin
+      apb_read(REG_STATUS, value);
+      if (!value[0]) begin
+        return;
+      end
+    end
+    abort_run($sformatf("%s: BIST still busy after 2000 STATUS reads", what));
+  endtask
+
+  // Check that every block presented counts once, in BLOCKS_IN or in BLOCKS_DROPPED
+  task automatic check_block_counts(input string what);
+    logic [31:0] blocks_in;
+    logic [31:0] dropped;
+    apb_read(REG_BLOCKS_IN, blocks_in);
+    apb_read(REG_BLOCKS_DROPPED, dropped);
+    $display("%s: %0d blocks presented, BLOCKS_IN reads %0d and BLOCKS_DROPPED %0d", what, headers_consumed, blocks_in,
+             dropped);
+    if (blocks_in !== 32'(blocks_good) || dropped !== 32'(blocks_dropped)) begin
+      report_error($sformatf("%s: BLOCKS_IN reads %0d and BLOCKS_DROPPED %0d, expected %0d and %0d for %0d blocks presented",
+                             what, blocks_in, dropped, blocks_good, blocks_dropped, headers_consumed));
+    end
+  endtask
+
+  // Check the sticky error bits of STATUS against the framing model
+  task automatic check_error_bits(input string what);
+    logic [31:0] value;
+    apb_read(REG_STATUS, value);
+    if (value[3] !== header_error_seen || value[4] !== length_error_seen) begin
+      report_error($sformatf("%s: STATUS reads 0x%08h, header and length error bits expected %b and %b", what, value,
+                             header_error_seen, length_error_seen));
+    end
+  endtask
+
+  // Wait for a falling pclk edge whose next rising edge lands at a set fraction of the clk period
+  // A write started there reaches the core at the same clk edge, counted from its setup phase,
+  // every time. The five falling edges ahead cover the clk period in steps of a fifth.
+  task automatic align_pclk(input real fraction);
+    real clk_period;
+    real distance;
+    real best_distance;
+    int best;
+    clk_period = 2.0 * clk_half_ns;
+    @(negedge pclk);
+    best = 0;
+    best_distance = clk_period;
+    for (int ahead = 0; ahead < 5; ahead++) begin
+      distance = $realtime + (real'(ahead) + 0.5) * PCLK_PERIOD_NS - clk_rise_time - fraction * clk_period;
+      distance = distance - clk_period * $floor(distance / clk_period + 0.5);
+      distance = distance < 0.0 ? -distance : distance;
+      if (distance < best_distance) begin
+        best = ahead;
+        best_distance = distance;
+      end
+    end
+    repeat (best) @(negedge pclk);
+  endtask
+
+  // One-beat blocks behind a good block, after a drain and with a header error
+  // Headers 3 and 5 are the one-beat blocks that follow a drain, so each is held until the
+  // blocks before it are out and STATUS shows the datapath idle.
+  task automatic check_one_beat_block();
+    begin_test("one_beat_block");
+    load_case("one_beat_block");
+    stream_pause_header = 3;
+    start_case(1);
+    for (int header = 3; header <= 5; header += 2) begin
+      wait (stream_held_at == header);
+      wait_groups(block_groups_end[blocks_good - 1], 20000, $sformatf("one_beat_block: blocks before header %0d", header));
+      wait_datapath_idle($sformatf("one_beat_block: before header %0d", header));
+      $display("one_beat_block: datapath idle at cycle %0d, header %0d follows", cycle, header);
+      stream_pause_header = header == 3 ? 5 : -1;
+    end
+    finish_case();
+    check_counters(expected_blocks, blocks_dropped);
+    check_block_counts("one_beat_block");
+    check_error_bits("one_beat_block");
+  endtask
+
+  // BIST requested with a header presented at each offset after the request's setup phase
+  // Each request starts at the same pclk phase, so the core applies it at the same clk edge
+  // counted from the setup phase, and the offsets step through that edge one clock at a time.
+  // Every header up to the one taken at that edge must have its block out before the BIST
+  // ends, and every later header must wait for the BIST's end.
+  task automatic check_bist_at_header();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int waits;
+    longint setup_cycle;
+    longint busy_read_cycle;
+    longint done_cycle;
+    longint read_start;
+    bit drained;
+    bit waited;
+    string outcome;
+    int last_drained;
+    int first_waited;
+    begin_test("bist_at_header");
+    load_case("bist_at_header");
+    if (expected_blocks != HEADER_OFFSET_LAST - HEADER_OFFSET_FIRST + 1) begin
+      abort_run($sformatf("bist_at_header: the case has %0d blocks, one for each of offsets %0d to %0d expected", expected_blocks,
+                          HEADER_OFFSET_FIRST, HEADER_OFFSET_LAST));
+    end
+    stream_pause_header = 0;
+    start_case(1);
+    last_drained = 0;
+    first_waited = 0;
+    for (int offset = HEADER_OFFSET_FIRST; offset <= HEADER_OFFSET_LAST; offset++) begin
+      int block;
+      block = offset - HEADER_OFFSET_FIRST;
+      wait (stream_held_at == block);
+      wait_datapath_idle($sformatf("bist_at_header: before offset %0d", offset));
+
+      // Request BIST and present the header at the offset-th falling clk edge
+      align_pclk(0.5);
+      setup_cycle = cycle;
+      fork
+        apb_transfer(1, REG_CTRL, 32'h3, rdata, slverr, aborted, waits, 1);
+        begin
+          // Release 1 ns after the edge, so that the stream driver sees it at the next one
+          repeat (offset - 1) @(negedge clk);
+          #1;
+          stream_pause_header = block + 1;
+        end
+      join
+
+      // Read STATUS back to back until the BIST has ended
+      busy_read_cycle = setup_cycle;
+      forever begin
+        read_start = cycle;
+        apb_read(REG_STATUS, value);
+        if (!value[0]) begin
+          break;
+        end
+        busy_read_cycle = read_start;
+        if (cycle - setup_cycle > 30000) begin
+          abort_run($sformatf("bist_at_header: offset %0d: BIST still busy 30000 clocks after the request", offset));
+        end
+      end
+      done_cycle = cycle;
+      if (value[2:1] !== 2'b01) begin
+        report_error($sformatf("bist_at_header: offset %0d: STATUS after the BIST reads 0x%08h, expected done and no fail",
+                               offset, value));
+      end
+
+      // Sort the outcome, then check the block's groups
+      drained = eob_cycle[block] >= 0 && eob_cycle[block] <= done_cycle;
+      waited = header_cycle[block] < 0 || header_cycle[block] > busy_read_cycle;
+      outcome = drained ? "block out before the BIST" : (waited ? "header held until the BIST ended" : "neither");
+      $display("bist_at_header: offset %0d: header taken at cycle %0d, %0d after the setup phase, BIST ended by cycle %0d, %s",
+               offset, header_cycle[block], header_cycle[block] - setup_cycle, done_cycle, outcome);
+      if (!drained && !waited) begin
+        report_error($sformatf("bist_at_header: offset %0d: header taken at cycle %0d, %0d clocks after the request's setup phase, while BIST was busy (busy read at cycle %0d), and the block was not out before the BIST ended",
+                               offset, header_cycle[block], header_cycle[block] - setup_cycle, busy_read_cycle));
+      end
+      wait_groups(block_groups_end[block], 8000, $sformatf("bist_at_header: offset %0d: block %0d after the BIST", offset,
+                                                           block));
+      if (drained) begin
+        last_drained = offset;
+      end else if (first_waited == 0) begin
+        first_waited = offset;
+      end
+    end
+    stream_pause_header = -1;
+    finish_case();
+    check_counters(expected_blocks, 0);
+
+    // Check that the offsets stepped through the clock of the request once
+    $display("bist_at_header: blocks out before the BIST up to offset %0d, headers held from offset %0d", last_drained,
+             first_waited);
+    if (last_drained == 0 || first_waited != last_drained + 1) begin
+      report_error($sformatf("bist_at_header: offsets %0d to %0d did not pass the request's clock once (last block out first at offset %0d, first header held at offset %0d)",
+                             HEADER_OFFSET_FIRST, HEADER_OFFSET_LAST, last_drained, first_waited));
+    end
+  endtask
+
+  // STATUS read back to back across the end of each of a set of BISTs on the idle datapath
+  // The reads sample the core once per read length, so the requests sweep the pclk phase and
+  // the gap before the first read, which moves the samples across every clk edge at the end.
+  task automatic check_bist_status_end();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int waits;
+    int read_pclks;
+    int reads;
+    int busy_reads;
+    int bists;
+    begin_test("bist_status_end");
+
+    // Measure a STATUS read in pclk cycles
+    apb_transfer(0, REG_STATUS, 32'h0, rdata, slverr, aborted, waits);
+    read_pclks = waits + 2;
+    $display("bist_status_end: a STATUS read takes %0d pclk cycles", read_pclks);
+    arm_watchdog(longint'(REQUEST_PHASES * read_pclks) * 4000 + 20000);
+    bists = 0;
+    for (int phase = 0; phase < REQUEST_PHASES; phase++) begin
+      for (int gap = 0; gap < read_pclks; gap++) begin
+        align_pclk((real'(phase) + 0.5) / real'(REQUEST_PHASES));
+        apb_transfer(1, REG_CTRL, 32'h2, rdata, slverr, aborted, waits, 1);
+        repeat (gap) @(negedge pclk);
+        reads = 0;
+        busy_reads = 0;
+        do begin
+          apb_transfer(0, REG_STATUS, 32'h0, value, slverr, aborted, waits, 1);
+          reads++;
+          if (slverr) begin
+            report_error($sformatf("bist_status_end: STATUS read %0d after the request ended with apb_pslverr", reads));
+          end
+          if (value[0]) begin
+            busy_reads++;
+          end
+          if (value[0] && value[1]) begin
+            report_error($sformatf("bist_status_end: phase %0d, gap %0d: STATUS read %0d after the request reads 0x%08h, busy and done together",
+                                   phase, gap, reads, value));
+          end else if (value[5:0] !== 6'h21 && value[5:0] !== 6'h22) begin
+            report_error($sformatf("bist_status_end: phase %0d, gap %0d: STATUS read %0d after the request reads 0x%08h, expected 0x21 or 0x22",
+                                   phase, gap, reads, value));
+          end
+        end while (value[0] && reads < 2000);
+        if (busy_reads == 0) begin
+          report_error($sformatf("bist_status_end: phase %0d, gap %0d: the first STATUS read after the request shows no BIST busy",
+                                 phase, gap));
+        end
+        bists++;
+      end
+    end
+    $display("bist_status_end: %0d BISTs, each read back to back to its end", bists);
+  endtask
+
+  // BIST results cleared at the request, behind a held block and after a BIST in capture mode
+  task automatic check_bist_results_clear();
+    logic [31:0] value;
+    logic [31:0] fail_value;
+    begin_test("bist_results_clear");
+
+    // Run a BIST on the idle datapath
+    apb_write(REG_CTRL, 32'h2);
+    wait_bist_end(value, "bist_results_clear: first BIST");
+    if (value[5:0] !== 6'h22) begin
+      report_error($sformatf("bist_results_clear: STATUS after a BIST on the idle datapath reads 0x%08h, expected 0x22", value));
+    end
+
+    // Hold one block with no request, then request BIST behind it
+    load_case("smoke");
+    stream_pause_header = 1;
+    start_case(1, 0);
+    wait (stream_held_at == 1);
+    wait (fb_avail === 1'b1);
+    apb_write(REG_CTRL, 32'h3);
+    repeat (200) @(negedge clk);
+    apb_read(REG_STATUS, value);
+    $display("bist_results_clear: STATUS 200 clocks after the request behind a held block reads 0x%08h", value);
+    if (value[2:0] !== 3'b001) begin
+      report_error($sformatf("bist_results_clear: STATUS 200 clocks after a BIST request behind a held block reads 0x%08h, expected busy with done and fail clear (0x01)",
+                             value));
+    end
+
+    // Resume the requests and check the traffic after the BIST
+    request_limit = -1;
+    wait_bist_end(value, "bist_results_clear: BIST behind a held block");
+    if (value[2:1] !== 2'b01) begin
+      report_error($sformatf("bist_results_clear: STATUS after the BIST behind a held block reads 0x%08h, expected done and no fail",
+                             value));
+    end
+    stream_pause_header = -1;
+    finish_case();
+    check_counters(expected_blocks, 0);
+
+    // Read BIST_FAIL while a BIST runs after one in capture mode
+    arm_watchdog(40000);
+    run_capture_bist();
+    apb_write(REG_CTRL, 32'h3);
+    repeat (1000) @(negedge clk);
+    apb_read(REG_BIST_FAIL, fail_value);
+    apb_read(REG_STATUS, value);
+    $display("bist_results_clear: 1000 clocks after the request BIST_FAIL reads 0x%08h and STATUS 0x%08h", fail_value, value);
+    if (value[0] !== 1'b1) begin
+      report_error($sformatf("bist_results_clear: the BIST had ended within 1000 clocks (STATUS 0x%08h), so BIST_FAIL was not read while it ran",
+                             value));
+    end
+    if (fail_value !== 32'h0 || value[2:1] !== 2'b00) begin
+      report_error($sformatf("bist_results_clear: BIST_FAIL reads 0x%08h and STATUS 0x%08h 1000 clocks after a BIST request, expected 0 and no done or fail",
+                             fail_value, value));
+    end
+    wait_bist_end(value, "bist_results_clear: BIST after capture mode");
+    if (value[2:1] !== 2'b01) begin
+      report_error($sformatf("bist_results_clear: STATUS after the BIST in function mode reads 0x%08h, expected done and no fail",
+                             value));
+    end
+    apb_expect(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "bist_results_clear: BIST_FAIL after the BIST in function mode");
+  endtask
+
+  // Eight short blocks after a good one, header and length errors mixed
+  // The 3000 idle clocks give any late count time to land before the counters are read.
+  task automatic check_drop_count();
+    begin_test("drop_count");
+    load_case("drop_count");
+    start_case(1);
+    finish_case();
+    repeat (3000) @(negedge clk);
+    if (blocks_good != 1 || blocks_dropped != 8) begin
+      report_error($sformatf("drop_count: the case holds %0d good and %0d dropped blocks by the framing rules, expected 1 and 8",
+                             blocks_good, blocks_dropped));
+    end
+    check_counters(expected_blocks, blocks_dropped);
+    check_block_counts("drop_count");
+    check_error_bits("drop_count");
+  endtask
+
+  // Run a fault test, on its own or after the run's earlier tests
+  // Only a run's first test prints the cycle figure, so that sign-off reads one per run.
+  task automatic run_fault_test();
+    longint start_cycle;
+    start_cycle = cycle;
+    case (test_name)
+      "one_beat_block": check_one_beat_block();
+      "bist_at_header": check_bist_at_header();
+      "bist_status_end": check_bist_status_end();
+      "bist_results_clear": check_bist_results_clear();
+      "drop_count": check_drop_count();
+    endcase
+    if (test_index == 0) begin
+      $display("FIGURE cycles %0d", cycle - start_cycle);
+    end
+    finish_run();
+  endtask
+
+  // Split the run's test list at its commas
+  function automatic void split_tests(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        run_tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // Select the run
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -2240,26 +2651,31 @@ module yacuiba_bicm_tb;
       clk_half_ns = period_ns / 2.0;
     end
     clk_half_ns = period_ns / 2.0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
     end
-    $display("run %s, clk period %0.3f ns, pclk period %0.1f ns", test_name, period_ns, PCLK_PERIOD_NS);
-    case (test_name)
-      "smoke": run_smoke();
-      "workload": run_workload();
-      "modes": run_modes();
-      "mixed": run_mixed();
-      "random": run_random();
-      "backpressure": run_backpressure();
-      "bad_headers": run_bad_headers();
-      "ti_boundary": run_ti_boundary();
-      "bist": run_bist();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
-      "reset_both": run_reset_both();
-      "shift": run_shift();
-      default: abort_run($sformatf("unknown test %s", test_name));
-    endcase
+    $display("run %s, clk period %0.3f ns, pclk period %0.1f ns", run_name, period_ns, PCLK_PERIOD_NS);
+    split_tests(run_name);
+    for (test_index = 0; test_index < run_tests.size(); test_index++) begin
+      test_name = run_tests[test_index];
+      case (test_name)
+        "smoke": run_smoke();
+        "workload": run_workload();
+        "modes": run_modes();
+        "mixed": run_mixed();
+        "random": run_random();
+        "backpressure": run_backpressure();
+        "bad_headers": run_bad_headers();
+        "ti_boundary": run_ti_boundary();
+        "bist": run_bist();
+        "reset_core": run_reset_core();
+        "reset_apb": run_reset_apb();
+        "reset_both": run_reset_both();
+        "shift": run_shift();
+        "one_beat_block", "bist_at_header", "bist_status_end", "bist_results_clear", "drop_count": run_fault_test();
+        default: abort_run($sformatf("unknown test %s", test_name));
+      endcase
+    end
   end
 
 endmodule
