@@ -1479,7 +1479,9 @@ in ``tests/cases/``.
 The self-checking testbench is written from this specification and the interface specification
 by someone other than the RTL's author. It compares the outputs with the model's vectors or with
 its own scoreboard and prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line. Its runs
-together take less than 40 s.
+together take less than 40 s. Sign-off takes at most 12 runs, so a run can name several tests
+(``+test=bad_headers,one_beat_block,drop_count``), which then run in turn. A test that stops
+such a run leaves the tests after it unrun, so ``make bench-lanes1`` runs each test alone.
 
 .. list-table::
    :header-rows: 1
@@ -1503,6 +1505,13 @@ together take less than 40 s.
      - r and P(r) across TI-block boundaries (N = 6, T = 2 and N = 7, T = 3)
    * - ``bad_headers``
      - each header error and both length errors among good blocks
+   * - ``one_beat_block``
+     - blocks of one beat (length errors, and one header error) between good blocks, behind
+       traffic and on an idle datapath, at 16-QAM, QPSK and 64-QAM, with the counters and
+       ``STATUS[4:3]`` read back
+   * - ``drop_count``
+     - a good block, then eight short blocks of both channels whose header and length errors
+       fall in one clock, BLOCKS_DROPPED read back as 8
    * - ``backpressure``
      - request gaps and ``fb_req`` while ``fb_avail`` is low, then a gap with no request that
        fills every slot, with mode-table writes and a BIST request in it
@@ -1513,6 +1522,16 @@ together take less than 40 s.
      - both resets together from a random state
    * - ``bist``
      - BIST requested in mid-traffic, when idle and in capture mode, then traffic again
+   * - ``bist_at_header``
+     - a 256-QAM header 2 to 10 clocks after the setup phase of each BIST request, so that one
+       is taken in the clock of the request. The block must come out before the BIST, or its
+       header must wait until the BIST has ended.
+   * - ``bist_status_end``
+     - STATUS read back to back across the end of 35 BISTs (five ``pclk`` phases, seven read
+       gaps), never busy and done together
+   * - ``bist_results_clear``
+     - a BIST request after a finished BIST, with the drain held by a block and after a BIST
+       in capture mode; ``STATUS[2:1]`` and BIST_FAIL read 0 while ``STATUS[0]`` is 1
    * - ``shift``
      - shift with random fill, for the shift power, then blocks received and launched in
        capture mode
