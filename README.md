@@ -8,51 +8,46 @@ request. It is one flat block in IHP SG13G2 at 140 MHz with 16 SRAM macros, an A
 file on its own 50 MHz clock, memory BIST, and full scan in four staggered shift groups.
 `LANES` = 2, so the block serves 32 channels of 8 MHz.
 
-![routed layout, run r31](runs/images/routed_r31.png)
+![routed layout, run r32](runs/images/routed_r32.png)
 
 Release 1.0 is commit 6bb81cc, with its layout run r19 (runs/r16_r19_parity_pairs_eco_release.rst)
-and the hand-off views that `make views` wrote from it. The latest layout is run r31, the flow
-of commit f83216c on the RTL of commit e7b0b48 (runs/r27_r31_routed_clock_balance.rst). Its
-stages up to the route are run r27's, built by `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone; its ECO stage took run r29's preparation (which the same commit's preparation
-reproduces byte for byte) and ran the two repair passes with the Makefile's commands, and `make
-signoff SIGNOFF_FLAGS=--record` then signed it off. The block is **not signed off**. Run r31's
-verdict line, read against the pending rows of run r28, was
+and the hand-off views that `make views` wrote from it. The latest layout is run r32, the flow
+of commit f83216c on the RTL of commit d922e71 (runs/r32_port_faults.rst). It was built from
+synthesis to GDS by `make final` and signed off by `make signoff SIGNOFF_FLAGS=--record` in one
+build folder; the commits after d922e71 change the bench, the documents and signoff/pending,
+which no flow stage reads. Its sign-off verdict is
 
-    SIGNOFF FAIL yacuiba_bicm-func (not signed off): 27 passed; failed: clocks; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS yacuiba_bicm-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The clocks check passes on run r31 and failed only on run r28's clock-slew pending row, which
-is now removed. Against the present pending rows the verdict reads open on slack alone.
-
-Run r31 is routed with no router violation, DRC and LVS clean, passes the rtl check, the
-electrical limits, the antenna rules, the clock slew and port register skew limits, hold,
-recovery and removal in every mode and corner, and the drop, and every own check passes,
-the clock report's insertion and skew caps among them (2.417 to 2.993 ns and 0.577 ns for
-`clk` at the slow corner in every mode). It misses setup at the slow corner by 0.027 ns on one
-endpoint, `registers.mode_entry[21]`, which is listed in signoff/pending with its cause (see
-Known limits). The block is flat, so its timing is the block's flat timing.
+with signoff/pending empty. Run r32 meets setup, hold, recovery and removal in every mode and
+corner (setup +0.025 ns at func slow), is routed with no router violation, is DRC and LVS clean,
+and passes the electrical limits, the antenna rules, clock slew, port register skew and the
+drop. One own check fails: the clock report reads 0.626 ns of `clk` skew at the slow corner in
+every mode, 26 ps over the 0.6 ns cap, between the bottom bit bank's SRAM clock pins (2.259 ns)
+and the read registers of the bit bank above it (2.885 ns); see Known limits. The block is flat,
+so its timing is the block's flat timing.
 
 ## Targets and measured results
 
-Every figure is from run r31 (commit f83216c on the RTL of commit e7b0b48) unless the row says otherwise.
+Every figure is from run r32 (commit f83216c's flow on the RTL of commit d922e71) unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained 256-QAM cell rate | at least 995 per mille | 997 | signoff bench, run `workload` |
 | Mixed 256-QAM and QPSK rate | at least 995 per mille | 999 (random modes, channels and rates: 999) | signoff bench, runs `mixed` and `random` |
 | Request to cells | at most 9 clocks | 6, asserted on every request | bench, every run |
-| Bit-exact output, every channel mode | model | 12 bench runs pass on the RTL, the synthesised and the final netlist; nine runs at `LANES` = 1 | signoff bench and gatesim; `make bench-lanes1` |
+| Bit-exact output, every channel mode | model | 12 bench runs (17 tests) pass on the RTL, the synthesised and the final netlist; 14 runs at `LANES` = 1 on the RTL | signoff bench and gatesim; `make bench-lanes1` |
 | Equivalence with the RTL | every register and output | passes | signoff rtl |
 | Die area | at most 4,161,000 um2 | 4,160,826 um2 (2571.84 x 1617.84 um, fixed) | signoff goals, own floorplan check |
-| Setup after routing | met in every mode and corner | -0.027 ns at func slow (1 endpoint); shift and capture +6.89 ns | signoff slack |
-| Hold after routing | met in every mode and corner | met, +0.050 ns at worst (shift, fast) | signoff slack |
-| Static IR drop per rail, 256-QAM workload | 1.6% | 0.893% (9.65 mV, VSS) at 109.84 mW | signoff ir |
-| Static IR drop per rail, shift workload | 1.6% | 0.201% (2.17 mV, VSS) at 17.62 mW | signoff ir, shift run |
+| Setup after routing | met in every mode and corner | met, +0.025 ns at func slow; shift and capture +3.00 ns | signoff slack |
+| Hold after routing | met in every mode and corner | met, +0.084 ns at worst (func, fast) | signoff slack |
+| Static IR drop per rail, 256-QAM workload | 1.6% | 0.826% (8.92 mV, VDD) at 101.29 mW | signoff ir |
+| Static IR drop per rail, shift workload | 1.6% | 0.155% (1.67 mV, VSS) at 16.28 mW | signoff ir, shift run |
 | Shift groups balanced | within 5% | -1.2% to +1.2% of 8,198 scan flops | own floorplan check |
-| Clock insertion, every corner and mode | at most 3.0 ns | clk 2.417 to 2.993 ns at slow in every mode, 1.071 to 1.328 ns at fast; pclk 0.917 to 1.264 ns at slow | own clock report on corner SPEF |
-| Clock skew, every corner and mode | at most 0.6 ns | clk 0.577 ns at slow in every mode, 0.257 ns at fast; pclk 0.347 ns at slow | own clock report on corner SPEF |
-| Port register skew | at most 0.6 ns | 0.279 ns | signoff clocks |
-| Clock slew at register pins, typical | at most 150 ps | 137.16 ps at worst | signoff clocks |
+| Clock insertion, every corner and mode | at most 3.0 ns | clk 2.259 to 2.885 ns at slow in every mode, 0.976 to 1.279 ns at fast; pclk 1.034 to 1.273 ns at slow | own clock report on corner SPEF |
+| Clock skew, every corner and mode | at most 0.6 ns | **missed**: clk 0.626 ns at slow in every mode; 0.304 ns at fast; pclk 0.239 ns at slow | own clock report on corner SPEF |
+| Port register skew | at most 0.6 ns | 0.280 ns | signoff clocks |
+| Clock slew at register pins, typical | at most 150 ps | 119.94 ps at worst | signoff clocks |
 | Router violations | none | 0 | detailed route, ECO stage, signoff routing |
 | DRC, LVS | clean | clean | signoff drc and lvs |
 | Antennas | clean | clean | signoff antenna |
@@ -60,23 +55,22 @@ Every figure is from run r31 (commit f83216c on the RTL of commit e7b0b48) unles
 | Coverage | 90% of lines and branches | 99.52% of lines, 99.47% of branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
-Run r28 (the clock balance measured in function mode only) missed setup by 0.190 ns on three
-endpoints, one clock pin's slew by 0.24 ps and the own clock report's caps in shift and capture
-(3.066 ns, 0.664 ns); run r27, with one repair pass, missed setup by 0.395 ns and had 17 slew
-and 2 capacitance pins (runs/r27_r31_routed_clock_balance.rst).
+Run r31, the last layout of the RTL before commit d922e71, missed setup by 0.027 ns on one
+endpoint and met the clock report's caps (2.417 to 2.993 ns, 0.577 ns at slow); see
+runs/r27_r31_routed_clock_balance.rst.
 
 ## Status
 
 | Item | State |
 |---|---|
 | Specification, interface, review | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
-| Reference model | model/, 120 pytest tests pass |
-| RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead, no equal, constant or unread registers; runs r26 to r31 are its layouts |
-| Bench | 12 runs pass on the RTL and on run r31's synthesised and final netlists; coverage and mutants above their bars; nine runs at `LANES` = 1 |
+| Reference model | model/, 123 pytest tests pass |
+| RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead, no equal, constant or unread registers; run r32 is its layout |
+| Bench | 12 sign-off runs holding 17 tests pass on the RTL and on run r32's synthesised and final netlists; coverage and mutants above their bars; each test runs alone at `LANES` = 1 (14 runs) |
 | Flow | synthesis to GDS inside a fixed outline: cell banks paired by parity, fenced channels with the bank pins' hold buffers kept in them, a buffer at each channel's mouth on shared nets, wire estimates with sign-off's corner scaling, clock gates split into clones at their flops' clusters, a tree with a leaf balance, a hand-balanced APB test clock and a scan-mode hold repair, narrow rail via stacks, a global route that must end without overflow, repair at global route, fill without decap cells, and a post-route ECO stage on the extracted wires: the clock tree balanced again on its extraction, antennas repaired ahead of the timing repair, then two passes of design-rule, setup and hold repair with incremental routes |
 | Own checks | floorplan and scan targets, scan shift, the functional-mode scan input check, memory BIST and four-state reset on the final netlist, clock report on corner parasitics, well spacing of the back-to-back cell banks |
 | Hand-off views | `make views`: GDS, LEF abstract with the TopMetal1 supply pins, netlists, SPEF per corner with that corner's RC, Liberty per corner in a session each (and shift views), SDC per mode, traced scan chains with the shift protocol, IR results of both workloads, a TopMetal2 check; doc/integration.rst |
-| Sign-off | run r31, with its record in runs/signoff.csv; release 1.0's run r19 from a clean checkout; open on the items in signoff/pending; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
+| Sign-off | run r32, SIGNOFF PASS with no pending row, its record in runs/signoff.csv; release 1.0's run r19 from a clean checkout; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
 
 ### RTL freeze
 
@@ -86,8 +80,11 @@ mask pins), the core reset copies (run r10's recovery miss), and the four cell s
 locked goal `bench_mixed_rate_permille`, design review rows R3-1 to R3-7), the removal of equal,
 constant and unread registers (sign-off's rtl check, which finds no partner for the registers
 that synthesis merges), and the address generator's stage-1 unpacking (run r20's placement
-repair at -0.516 ns). Release 1.0 carries the RTL of commit 756c4fe, runs r26 to r31 that of
-commit e7b0b48.
+repair at -0.516 ns), and five port faults against the interface specification (commit
+d922e71: the writer's ready after a one-beat block, a header taken at a BIST request, the BIST
+status at the end of a test and at a new request, and two drops in one clock). Release 1.0
+carries the RTL of commit 756c4fe, runs r26 to r31 that of commit e7b0b48, run r32 that of
+commit d922e71.
 
 `LANES` was set from the first synthesis (run r01): without the buffers that ABC inserts,
 `LANES` = 2 gives 33,738 cells and `LANES` = 1 gives 25,575, so 2 is nearer the planned 31,000
@@ -95,23 +92,18 @@ and keeps the 16 SRAMs.
 
 ### Known limits and open items
 
-Each item below is a row of signoff/pending or a weakness found on the way; every own check
-passes on run r31.
+signoff/pending is empty: run r32 passes every sign-off check. Each item below is an own check
+that fails or a weakness found on the way.
 
-- Setup. Run r31 misses setup at the slow corner by 0.027 ns at `registers.mode_entry[21]`, whose
-  path from `control.mode_channel[2]` runs through the mode table's fanout tree and decode along
-  the south edge and whose capture clock stands about 0.4 ns before the launching register's.
-  Nets along the south edge, under the bottom bit-bank pair, route at 2 to 2.8 times their
-  placement estimate, against 1.05 to 1.07 elsewhere (run r26's extraction), so each repair
-  pass there undershoots: -0.255 ns after the first pass and -0.027 ns after the second (run
-  r31). A third pass read -0.549 ns (trial e6), and a later clock for the failing registers
-  (run r30) added up to 0.78 ns to their clocks instead of the 0.3 ns it counted, so neither is
-  in the flow.
-- The clock report's insertion figure at the slow corner, 2.993 ns, is 7 ps under its 3.0 ns cap.
-- Run r31 was signed off from a build whose stages up to the route came from a clean clone
-  (run r27) and whose ECO stage ran by hand with the Makefile's commands on run r29's
-  preparation; a `make signoff` from a clean checkout of the final commit has not been run
-  from the start.
+- Clock skew. The own clock report reads 0.626 ns of `clk` skew at the slow corner in function,
+  shift and capture, against the 0.6 ns cap. The earliest sink is the bottom bit bank's SRAM
+  (`bit_bank[0].bank.macro`, 2.259 ns) and the latest the read registers of the bit bank above
+  it (`bit_bank[1].bank.rd_data[18]`, 2.885 ns). The registers alone span 2.389 to 2.885 ns.
+  The ECO stage's clock balance pads an early SRAM only as far as its read registers can follow
+  inside the window, and stopped there. The fast corner (0.304 ns) and insertion (at most
+  2.885 ns) pass.
+- Setup margin. The worst setup path, `reader.is_qam` to `demux.lab_valid` (+0.025 ns), runs
+  through a string of 37 `rebuffer` cells that the flow's timing repair left on it.
 - The ECO stage's flow constraints time `scan_en` to the gate clones' SCE pins (for the
   scan-mode hold repair), where sign-off's function mode holds it at 0; its own extraction
   therefore lists misses there that sign-off does not time in function.
@@ -135,16 +127,23 @@ passes on run r31.
 - The functional constraints cut setup from `scan_in` to the scan data pins. `make
   scan-func-sim` backs the cut on the netlist, but from a random loaded state the block is mostly
   idle in its function phase and about 800 flops stay unknown in both runs, which can hide a
-  difference. Chain 14 starts at an APB register (`registers.mode_table[409]`), where the cut
+  difference. In run r32 chain 14 starts at an APB register (`registers.mode_table[550]`), where the cut
   also replaces the 7.0 ns crossing bound; its hold stays timed. In the zero-delay netlist
   simulation the reset copies' output gate pulses low when `scan_mode` returns to 1; this was
   not checked with real delays.
 - The hand-off views of doc/integration.rst are release 1.0's (run r19); `make views` was not
-  run on runs r26 to r31.
+  run on runs r26 to r32.
 - At `LANES` = 1 the block keeps two cell slots, so a block of a lower modulation after a
-  higher one still makes the output wait there. `make bench-lanes1` runs nine bench runs at
-  `LANES` = 1 on single-lane vectors from the model (Verilator, not sign-off's simulator); the
-  workload, mixed, bad-header, TI-boundary and large-index runs have no single-lane vectors.
+  higher one still makes the output wait there. `make bench-lanes1` runs 14 bench tests at
+  `LANES` = 1, each alone, on single-lane vectors from the model (Verilator, not sign-off's
+  simulator); the workload, mixed, bad-header, TI-boundary and large-index runs have no
+  single-lane vectors.
+- Chained bench runs. Sign-off takes at most 12 bench runs, so the five port-fault tests run in
+  turn behind `bad_headers` and `bist` in two of them. A test that stops its run leaves the
+  tests after it unrun: on the RTL before commit d922e71 sign-off showed only `one_beat_block`
+  and `bist_at_header` failing, while each test alone failed. `bist_status_end` sweeps 35
+  BISTs over five `pclk` phases and seven read gaps; on the old RTL 4 of them hit the window,
+  and on the mended RTL the test cannot show that it reaches one.
 
 ## Using the repository
 
