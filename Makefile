@@ -22,7 +22,7 @@ CONFIG = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 STAMP = $(PYTHON) flow/stamp.py --config flow/config.mk --results $(RESULTS)
 
 .PHONY: ci synth floorplan place legalise ci-flow check-floorplan ir-place flow-times \
-  power-sources place-repair grt-place timing-place picture routed-picture cts scan-hold route eco final signoff \
+  power-sources place-repair grt-place timing-place picture routed-picture cts scan-hold route eco trim final signoff \
   own-checks own-floorplan own-netlist own-clock own-wells
 
 # Synthesis
@@ -157,10 +157,18 @@ eco: route
 	    ECO_ODB=5_4_eco.odb ECO_SDC=5_4_eco.sdc ECO_SPEF=5_4_eco_after && \
 	  $(STAMP) record eco; fi
 
-# Final database, GDS and reports from the repaired route
-final: eco
+# Pad the clock pins that the repaired route leaves too early, and route them again
+trim: eco
+	@if $(STAMP) check trim; then true; else \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_trim.tcl RUN_LOG_NAME_STEM=5_5_clock_trim && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_clock_trim_after \
+	    ECO_ODB=5_5_clock_trim.odb ECO_SDC=5_5_clock_trim.sdc ECO_SPEF=5_5_clock_trim_after && \
+	  $(STAMP) record trim; fi
+
+# Final database, GDS and reports from the trimmed route
+final: trim
 	@if $(STAMP) check final; then true; else \
-	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc && \
+	  cp $(RESULTS)/5_5_clock_trim.odb $(RESULTS)/6_1_fill.odb && cp $(RESULTS)/5_5_clock_trim.sdc $(RESULTS)/6_1_fill.sdc && \
 	  $(FLOW) do-6_final.sdc do-6_report do-gds && $(STAMP) record final; fi
 
 # Rebuild to GDS, sign off, then run the project's own checks on the final database

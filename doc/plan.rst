@@ -1027,6 +1027,12 @@ against the median sink arrival at the slow corner it
 The changed clock nets are routed together with the antenna repair, and the timing repair then
 works on that route's extraction.
 
+An SRAM group can stay early, because its pads are limited by its read registers. After the
+repair, ``flow/clock_trim.tcl`` therefore pads on its own every ``clk`` pin that stands more
+than 0.55 ns before the latest sink on the repaired route's extraction, and repairs hold only
+where those pads break it. The 0.05 ns left under the limit covers the difference between the
+ECO stage's extraction and sign-off's corner parasitics (0.030 ns on run r32's earliest pin).
+
 .. list-table::
    :header-rows: 1
 

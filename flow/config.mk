@@ -203,3 +203,9 @@ export CLOCK_ECO_RADIUS = 500
 # outside the flow's own scan enable paths (trial e5).
 export ECO_SECOND_SLEW_MARGIN = 50
 export ECO_SECOND_CAP_MARGIN = 50
+# Clock trim
+# After the repair, clk pins that stand more than 0.55 ns before the latest sink are padded
+# on their own (flow/clock_trim.tcl), which leaves 0.05 ns under the 0.6 ns skew limit for
+# the difference between the stage's extraction and sign-off's corner parasitics (0.030 ns on
+# run r32's earliest pin).
+export CLOCK_TRIM_SKEW = 0.55

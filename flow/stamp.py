@@ -80,11 +80,18 @@ STAGES = {
         "upstream": ["route"],
         "results": ["5_4_eco_prep.odb", "5_4_eco.odb", "5_4_eco.sdc"],
     },
+    "trim": {
+        "scripts": ["flow/clock_trim.tcl", "flow/clock_sinks.tcl", "flow/eco_common.tcl", "flow/eco_extract.tcl"],
+        "sources": [],
+        "sections": ["Clock tree", "Clock trim"],
+        "upstream": ["eco"],
+        "results": ["5_5_clock_trim.odb", "5_5_clock_trim.sdc"],
+    },
     "final": {
         "scripts": [],
         "sources": [],
         "sections": [],
-        "upstream": ["eco"],
+        "upstream": ["trim"],
         "results": ["6_final.odb", "6_final.gds", "6_final.sdc"],
     },
 }
@@ -161,7 +168,7 @@ def main():
         (stamps / f"{stage}.sha").unlink(missing_ok=True)
         for name in STAGES[stage]["results"]:
             (results / name).unlink(missing_ok=True)
-    first = {"repair": 4, "cts": 5, "route": 6, "eco": 6, "final": 7}.get(arguments.stage, 4)
+    first = {"repair": 4, "cts": 5, "route": 6, "eco": 6, "trim": 6, "final": 7}.get(arguments.stage, 4)
     for path in results.glob("[4-6]_*"):
         if int(path.name[0]) >= first:
             path.unlink()

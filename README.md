@@ -173,7 +173,7 @@ not part of CI. Other targets:
 | `make scan-sim`, `make mbist-sim`, `make reset-sim` | netlist simulations of scan shift, memory BIST and reset (`RESULTS=` a results folder) |
 | `make scan-func-sim` | runs the netlist in function with random `scan_in` against `scan_in` at 0 and traces every SCE to `scan_en`, the assertion behind the functional constraints' scan input exception; a copy with the chain heads' SCE tied high and one with a moved SCE must fail |
 | `make clock-report` | insertion, skew and clock slew in every mode and corner after the clock tree |
-| `make cts`, `make route`, `make eco`, `make final` | clock tree with the scan-mode hold repair (`make scan-hold`), global route with repair, detailed route with fill, the post-route ECO on the extracted wires, final database and GDS |
+| `make cts`, `make route`, `make eco`, `make trim`, `make final` | clock tree with the scan-mode hold repair (`make scan-hold`), global route with repair, detailed route with fill, the post-route ECO on the extracted wires, the clock trim of pins left too early, final database and GDS |
 | `make routed-picture` | draws the final GDS with the kit's layer colours |
 | `make views` | hand-off views from the final database into build/views (`RESULTS=`, `VIEWS_DIR=`; `make views-self-test` shows the abstract and TopMetal2 checks failing on bad inputs) |
 | `make signoff` | rebuilds to GDS, runs `signoff` in full on the sustained 256-QAM workload and on power and drop for the shift workload, then every own check (`FLOW_WORK=` a build folder, `SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
