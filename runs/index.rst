@@ -306,7 +306,7 @@ final report and sign-off side by side.
      - 0 (thirty iterations)
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 1,132,210 um2 (sign-off)
-   * - r32, r32_port_faults.rst
+   * - r32, r32_r33_port_faults_clock_trim.rst
      - d922e71
      - make final from synthesis and make signoff on the mended RTL, flow of commit f83216c
      - ECO extraction +0.008 ns, sign-off +0.025 ns (func)
@@ -315,6 +315,15 @@ final report and sign-off side by side.
      - 0 (thirty iterations)
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 1,101,092 um2 (sign-off)
+   * - r33, r32_r33_port_faults_clock_trim.rst
+     - d922e71
+     - run r32's ECO database with the clock trim stage of commit f888cff; make signoff
+     - trim extraction +0.008 ns, sign-off +0.025 ns (func)
+     - 0 (sign-off)
+     - +0.089 ns (sign-off)
+     - 0 (thirty iterations)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 1,101,143 um2 (sign-off)
    * - c1 to c3, clock_tree_trials.rst
      - bc19283
      - designed clock trunk on run r10's placement, tree and global route only

@@ -13,16 +13,16 @@ yacuiba_bicm-func,bench_shift_end_ns,60614
 yacuiba_bicm-func,bench_shift_start_ns,614
 yacuiba_bicm-func,bench_steady_end_ns,93696
 yacuiba_bicm-func,bench_steady_start_ns,28425
-yacuiba_bicm-func,cell_area_um2,1.10109e+06
+yacuiba_bicm-func,cell_area_um2,1.10114e+06
 yacuiba_bicm-func,core_area_um2,4.07034e+06
 yacuiba_bicm-func,die_area_um2,4.16083e+06
 yacuiba_bicm-func,excepted_endpoints,2886
 yacuiba_bicm-func,exceptions,21
-yacuiba_bicm-func,hold_slack_ns,0.084026
+yacuiba_bicm-func,hold_slack_ns,0.088634
 yacuiba_bicm-func,max_delays_ns,21
 yacuiba_bicm-func,period_ns,7.142
-yacuiba_bicm-func,power_mw,101.294
-yacuiba_bicm-func,setup_slack_ns,0.024616
+yacuiba_bicm-func,power_mw,101.33
+yacuiba_bicm-func,setup_slack_ns,0.024727
 yacuiba_bicm-func,synth_cells,44673
 yacuiba_bicm-func,timed_endpoints,70705
-yacuiba_bicm-func,wire_length_um,5.05399e+06
+yacuiba_bicm-func,wire_length_um,5.05453e+06

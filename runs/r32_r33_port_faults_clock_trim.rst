@@ -1,10 +1,12 @@
-Run r32: five port faults mended, a new layout
-==============================================
+Runs r32 and r33: five port faults mended, a new layout and a clock trim
+========================================================================
 
 The RTL of runs r26 to r31 (commit e7b0b48) had five faults at the ports. Two lost or corrupted
 data, three gave wrong status or counts. Each was reproduced at ``LANES`` = 2 and 1 by a new
 bench test, which fails on that RTL and passes on the mended one (commit d922e71). Run r32 is
-the first layout of the mended RTL, built from synthesis by the Makefile's stages.
+the first layout of the mended RTL, built from synthesis by the Makefile's stages. Run r33 adds
+a clock trim stage after the ECO stage on run r32's database, for the one SRAM clock pin that
+run r32 left outside the skew cap.
 
 Faults and fixes
 ----------------
@@ -50,8 +52,8 @@ failing; ``make bench-lanes1`` and a ``+test=NAME`` run of each test alone showe
 ``bist_status_end`` sweeps five ``pclk`` phases and seven read gaps (35 BISTs); on the old RTL
 4 of the 35 hit the window, and on the mended RTL it cannot show that it reaches one.
 
-Run
----
+Run r32
+-------
 
 Run r32 took the flow of commit f83216c, unchanged, on the mended RTL. ``make final`` built it
 from synthesis to GDS in 2 h 51 min in one build folder (tree stage done after 22 min, route
@@ -86,8 +88,8 @@ violations. The ECO stage's own extraction (flow constraints, which also time ``
      - 0 slew, 0 capacitance
      - 2.229 to 2.851 ns
 
-Results
--------
+Results of run r32
+------------------
 
 Sign-off figures, func slow unless named; clock figures from the own clock report on each
 corner's SPEF.
@@ -156,3 +158,58 @@ setup (``bit_bank[0].bank.rd_data[5]``), and its worst input hold is +0.14 ns
 The worst setup path, ``reader.is_qam`` to ``demux.lab_valid``, runs through 37 ``rebuffer``
 cells that the flow's timing repair left on it. The routed picture is
 runs/images/routed_r32.png.
+
+Run r33: the clock trim
+-----------------------
+
+The trim stage (``flow/clock_trim.tcl``, ``make trim``, commit f888cff) reads the ECO stage's
+database with its last extraction and pads on its own every ``clk`` pin that stands more than
+``CLOCK_TRIM_SKEW`` (0.55 ns) before the latest sink. It repairs hold only where the pads break
+it, then routes the changed nets and repairs their antennas. On run r32's ECO database it
+padded the one pin::
+
+    Clock trim: latest sink at 2.851 ns, pins before 2.301 ns are padded
+    Clock trim: clkecopad_145_0 padded with 1 buffers on 1 pins from 2.229 ns (bit_bank\[0\].bank.macro/B_BIST_CLK)
+    Clock trim: worst hold 0.084 ns after the pads (estimated)
+
+so no hold repair ran. Its extraction read 2.358 to 2.851 ns (0.493 ns), setup +0.008 ns and
+hold +0.089 ns. Run r33 is run r32's build folder carried on by ``make final`` (the stamps kept
+every stage up to the ECO stage, then ran the trim, the final stage and the GDS) and ``make
+signoff SIGNOFF_FLAGS=--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r32
+     - r33
+   * - Verdict
+     - PASS
+     - PASS, signoff/pending empty
+   * - Setup
+     - +0.025 ns
+     - +0.025 ns
+   * - Hold (worst mode and corner)
+     - +0.084 ns (func, fast)
+     - +0.089 ns (func, fast)
+   * - clk at slow, every mode: insertion, skew
+     - 2.259 to 2.885, 0.626 ns
+     - 2.389 to 2.885, 0.496 ns
+   * - clk at fast
+     - 0.976 to 1.279, 0.304 ns
+     - 1.012 to 1.279, 0.268 ns
+   * - SRAM clock advance on the registers' mean, slow
+     - -0.046 to 0.330 ns
+     - -0.047 to 0.199 ns
+   * - IR drop, 256-QAM (shift)
+     - 0.826% (0.155%)
+     - 0.826% (0.155%)
+   * - Power, 256-QAM
+     - 101.29 mW
+     - 101.33 mW
+
+The verdict line of run r33 is::
+
+    SIGNOFF PASS yacuiba_bicm-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check passes on run r33. The routed picture is runs/images/routed_r33.png.

@@ -8,28 +8,29 @@ request. It is one flat block in IHP SG13G2 at 140 MHz with 16 SRAM macros, an A
 file on its own 50 MHz clock, memory BIST, and full scan in four staggered shift groups.
 `LANES` = 2, so the block serves 32 channels of 8 MHz.
 
-![routed layout, run r32](runs/images/routed_r32.png)
+![routed layout, run r33](runs/images/routed_r33.png)
 
 Release 1.0 is commit 6bb81cc, with its layout run r19 (runs/r16_r19_parity_pairs_eco_release.rst)
-and the hand-off views that `make views` wrote from it. The latest layout is run r32, the flow
-of commit f83216c on the RTL of commit d922e71 (runs/r32_port_faults.rst). It was built from
-synthesis to GDS by `make final` and signed off by `make signoff SIGNOFF_FLAGS=--record` in one
-build folder; the commits after d922e71 change the bench, the documents and signoff/pending,
-which no flow stage reads. Its sign-off verdict is
+and the hand-off views that `make views` wrote from it. The latest layout is run r33, the flow
+of commit f888cff on the RTL of commit d922e71 (runs/r32_r33_port_faults_clock_trim.rst). Its
+stages up to the ECO stage are run r32's, which `make final` built from synthesis in one build
+folder; `make final` then ran the clock trim stage and the GDS on that folder, and `make signoff
+SIGNOFF_FLAGS=--record` signed it off. The commits after d922e71 change the bench, the
+documents, signoff/pending and the trim stage, and the stamps kept every stage before the trim.
+Its sign-off verdict is
 
     SIGNOFF PASS yacuiba_bicm-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with signoff/pending empty. Run r32 meets setup, hold, recovery and removal in every mode and
-corner (setup +0.025 ns at func slow), is routed with no router violation, is DRC and LVS clean,
-and passes the electrical limits, the antenna rules, clock slew, port register skew and the
-drop. One own check fails: the clock report reads 0.626 ns of `clk` skew at the slow corner in
-every mode, 26 ps over the 0.6 ns cap, between the bottom bit bank's SRAM clock pins (2.259 ns)
-and the read registers of the bit bank above it (2.885 ns); see Known limits. The block is flat,
-so its timing is the block's flat timing.
+with signoff/pending empty, and every own check passes. Run r33 meets setup, hold, recovery and
+removal in every mode and corner (setup +0.025 ns at func slow, hold +0.089 ns at func fast), is
+routed with no router violation, is DRC and LVS clean, and passes the electrical limits, the
+antenna rules, clock slew, port register skew, the drop and the clock report's insertion and
+skew caps (2.389 to 2.885 ns and 0.496 ns for `clk` at the slow corner in every mode). The
+block is flat, so its timing is the block's flat timing.
 
 ## Targets and measured results
 
-Every figure is from run r32 (commit f83216c's flow on the RTL of commit d922e71) unless the row says otherwise.
+Every figure is from run r33 (commit f888cff's flow on the RTL of commit d922e71) unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,12 +41,12 @@ Every figure is from run r32 (commit f83216c's flow on the RTL of commit d922e71
 | Equivalence with the RTL | every register and output | passes | signoff rtl |
 | Die area | at most 4,161,000 um2 | 4,160,826 um2 (2571.84 x 1617.84 um, fixed) | signoff goals, own floorplan check |
 | Setup after routing | met in every mode and corner | met, +0.025 ns at func slow; shift and capture +3.00 ns | signoff slack |
-| Hold after routing | met in every mode and corner | met, +0.084 ns at worst (func, fast) | signoff slack |
-| Static IR drop per rail, 256-QAM workload | 1.6% | 0.826% (8.92 mV, VDD) at 101.29 mW | signoff ir |
+| Hold after routing | met in every mode and corner | met, +0.089 ns at worst (func, fast) | signoff slack |
+| Static IR drop per rail, 256-QAM workload | 1.6% | 0.826% (8.92 mV, VDD) at 101.33 mW | signoff ir |
 | Static IR drop per rail, shift workload | 1.6% | 0.155% (1.67 mV, VSS) at 16.28 mW | signoff ir, shift run |
 | Shift groups balanced | within 5% | -1.2% to +1.2% of 8,198 scan flops | own floorplan check |
-| Clock insertion, every corner and mode | at most 3.0 ns | clk 2.259 to 2.885 ns at slow in every mode, 0.976 to 1.279 ns at fast; pclk 1.034 to 1.273 ns at slow | own clock report on corner SPEF |
-| Clock skew, every corner and mode | at most 0.6 ns | **missed**: clk 0.626 ns at slow in every mode; 0.304 ns at fast; pclk 0.239 ns at slow | own clock report on corner SPEF |
+| Clock insertion, every corner and mode | at most 3.0 ns | clk 2.389 to 2.885 ns at slow in every mode, 1.012 to 1.279 ns at fast; pclk 1.034 to 1.278 ns at slow | own clock report on corner SPEF |
+| Clock skew, every corner and mode | at most 0.6 ns | clk 0.496 ns at slow in every mode, 0.268 ns at fast; pclk 0.244 ns at slow | own clock report on corner SPEF |
 | Port register skew | at most 0.6 ns | 0.280 ns | signoff clocks |
 | Clock slew at register pins, typical | at most 150 ps | 119.94 ps at worst | signoff clocks |
 | Router violations | none | 0 | detailed route, ECO stage, signoff routing |
@@ -55,9 +56,10 @@ Every figure is from run r32 (commit f83216c's flow on the RTL of commit d922e71
 | Coverage | 90% of lines and branches | 99.52% of lines, 99.47% of branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
-Run r31, the last layout of the RTL before commit d922e71, missed setup by 0.027 ns on one
-endpoint and met the clock report's caps (2.417 to 2.993 ns, 0.577 ns at slow); see
-runs/r27_r31_routed_clock_balance.rst.
+Run r32, the same layout before the clock trim, passed sign-off too but read 0.626 ns of `clk`
+skew at the slow corner, from one SRAM BIST clock pin at 2.259 ns. Run r31, the last layout of
+the RTL before commit d922e71, missed setup by 0.027 ns on one endpoint (see
+runs/r27_r31_routed_clock_balance.rst).
 
 ## Status
 
@@ -65,12 +67,12 @@ runs/r27_r31_routed_clock_balance.rst.
 |---|---|
 | Specification, interface, review | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | Reference model | model/, 123 pytest tests pass |
-| RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead, no equal, constant or unread registers; run r32 is its layout |
-| Bench | 12 sign-off runs holding 17 tests pass on the RTL and on run r32's synthesised and final netlists; coverage and mutants above their bars; each test runs alone at `LANES` = 1 (14 runs) |
-| Flow | synthesis to GDS inside a fixed outline: cell banks paired by parity, fenced channels with the bank pins' hold buffers kept in them, a buffer at each channel's mouth on shared nets, wire estimates with sign-off's corner scaling, clock gates split into clones at their flops' clusters, a tree with a leaf balance, a hand-balanced APB test clock and a scan-mode hold repair, narrow rail via stacks, a global route that must end without overflow, repair at global route, fill without decap cells, and a post-route ECO stage on the extracted wires: the clock tree balanced again on its extraction, antennas repaired ahead of the timing repair, then two passes of design-rule, setup and hold repair with incremental routes |
+| RTL | complete at `LANES` = 2, 16 SRAMs, every bank input registered beside its bank, four cell slots with write-ahead, no equal, constant or unread registers; runs r32 and r33 are its layouts |
+| Bench | 12 sign-off runs holding 17 tests pass on the RTL and on run r33's synthesised and final netlists; coverage and mutants above their bars; each test runs alone at `LANES` = 1 (14 runs) |
+| Flow | synthesis to GDS inside a fixed outline: cell banks paired by parity, fenced channels with the bank pins' hold buffers kept in them, a buffer at each channel's mouth on shared nets, wire estimates with sign-off's corner scaling, clock gates split into clones at their flops' clusters, a tree with a leaf balance, a hand-balanced APB test clock and a scan-mode hold repair, narrow rail via stacks, a global route that must end without overflow, repair at global route, fill without decap cells, and a post-route ECO stage on the extracted wires: the clock tree balanced again on its extraction, antennas repaired ahead of the timing repair, then two passes of design-rule, setup and hold repair with incremental routes, and a clock trim of pins left too early |
 | Own checks | floorplan and scan targets, scan shift, the functional-mode scan input check, memory BIST and four-state reset on the final netlist, clock report on corner parasitics, well spacing of the back-to-back cell banks |
 | Hand-off views | `make views`: GDS, LEF abstract with the TopMetal1 supply pins, netlists, SPEF per corner with that corner's RC, Liberty per corner in a session each (and shift views), SDC per mode, traced scan chains with the shift protocol, IR results of both workloads, a TopMetal2 check; doc/integration.rst |
-| Sign-off | run r32, SIGNOFF PASS with no pending row, its record in runs/signoff.csv; release 1.0's run r19 from a clean checkout; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
+| Sign-off | run r33, SIGNOFF PASS with no pending row, its record in runs/signoff.csv; release 1.0's run r19 from a clean checkout; the kit's extra layout rules are left out, as at a release of a block over 10,000 cells |
 
 ### RTL freeze
 
@@ -83,8 +85,8 @@ that synthesis merges), and the address generator's stage-1 unpacking (run r20's
 repair at -0.516 ns), and five port faults against the interface specification (commit
 d922e71: the writer's ready after a one-beat block, a header taken at a BIST request, the BIST
 status at the end of a test and at a new request, and two drops in one clock). Release 1.0
-carries the RTL of commit 756c4fe, runs r26 to r31 that of commit e7b0b48, run r32 that of
-commit d922e71.
+carries the RTL of commit 756c4fe, runs r26 to r31 that of commit e7b0b48, runs r32 and r33
+that of commit d922e71.
 
 `LANES` was set from the first synthesis (run r01): without the buffers that ABC inserts,
 `LANES` = 2 gives 33,738 cells and `LANES` = 1 gives 25,575, so 2 is nearer the planned 31,000
@@ -92,18 +94,13 @@ and keeps the 16 SRAMs.
 
 ### Known limits and open items
 
-signoff/pending is empty: run r32 passes every sign-off check. Each item below is an own check
-that fails or a weakness found on the way.
+signoff/pending is empty and every own check passes on run r33. Each item below is a weakness
+found on the way.
 
-- Clock skew. The own clock report reads 0.626 ns of `clk` skew at the slow corner in function,
-  shift and capture, against the 0.6 ns cap. The earliest sink is the bottom bit bank's SRAM
-  (`bit_bank[0].bank.macro`, 2.259 ns) and the latest the read registers of the bit bank above
-  it (`bit_bank[1].bank.rd_data[18]`, 2.885 ns). The registers alone span 2.389 to 2.885 ns.
-  The ECO stage's clock balance pads an early SRAM only as far as its read registers can follow
-  inside the window, and stopped there. The fast corner (0.304 ns) and insertion (at most
-  2.885 ns) pass.
 - Setup margin. The worst setup path, `reader.is_qam` to `demux.lab_valid` (+0.025 ns), runs
   through a string of 37 `rebuffer` cells that the flow's timing repair left on it.
+- The clock trim pads a pin without its read registers. On run r33 it moved one SRAM BIST clock
+  pin (`bit_bank[0].bank.macro/B_BIST_CLK`), where no hold repair was needed.
 - The ECO stage's flow constraints time `scan_en` to the gate clones' SCE pins (for the
   scan-mode hold repair), where sign-off's function mode holds it at 0; its own extraction
   therefore lists misses there that sign-off does not time in function.
@@ -127,12 +124,12 @@ that fails or a weakness found on the way.
 - The functional constraints cut setup from `scan_in` to the scan data pins. `make
   scan-func-sim` backs the cut on the netlist, but from a random loaded state the block is mostly
   idle in its function phase and about 800 flops stay unknown in both runs, which can hide a
-  difference. In run r32 chain 14 starts at an APB register (`registers.mode_table[550]`), where the cut
+  difference. In runs r32 and r33 chain 14 starts at an APB register (`registers.mode_table[550]`), where the cut
   also replaces the 7.0 ns crossing bound; its hold stays timed. In the zero-delay netlist
   simulation the reset copies' output gate pulses low when `scan_mode` returns to 1; this was
   not checked with real delays.
 - The hand-off views of doc/integration.rst are release 1.0's (run r19); `make views` was not
-  run on runs r26 to r32.
+  run on runs r26 to r33.
 - At `LANES` = 1 the block keeps two cell slots, so a block of a lower modulation after a
   higher one still makes the output wait there. `make bench-lanes1` runs 14 bench tests at
   `LANES` = 1, each alone, on single-lane vectors from the model (Verilator, not sign-off's
@@ -158,9 +155,9 @@ The test command, which CI runs, is
 
 It runs the model's tests, `signoff run signoff/yacuiba_bicm.toml --only lock,design,bench,coverage,mutants`,
 the bench at `LANES` = 1 (`make bench-lanes1`), the flow through placement with the floorplan and scan check, scan shift, the
-functional-mode scan input check and reset on the placed netlist, and `signoff run --early` on the placed database. The routed flow with its ECO
-stage and the full sign-off took under three hours from a clean checkout for run r19, and are
-not part of CI. Other targets:
+functional-mode scan input check and reset on the placed netlist, and `signoff run --early` on the placed database. The routed flow and the full sign-off
+are not part of CI: for run r32 `make final` took 2 h 51 min from synthesis and `make signoff`
+about 50 minutes more, and the clock trim of run r33 with its final stage about 25 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
