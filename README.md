@@ -100,7 +100,12 @@ found on the way.
 - Setup margin. The worst setup path, `reader.is_qam` to `demux.lab_valid` (+0.025 ns), runs
   through a string of 37 `rebuffer` cells that the flow's timing repair left on it.
 - The clock trim pads a pin without its read registers. On run r33 it moved one SRAM BIST clock
-  pin (`bit_bank[0].bank.macro/B_BIST_CLK`), where no hold repair was needed.
+  pin (`bit_bank[0].bank.macro/B_BIST_CLK`). The session's estimate read +0.084 ns of hold after
+  the pad, so no hold repair ran; hold at that macro's BIST inputs was judged by sign-off's
+  slack check and not read on its own.
+- Run r33 is not one build from a clean checkout. Its stages up to the ECO stage are run r32's
+  work-tree build, and the trim stage was added on top. A `make signoff` from a clean checkout
+  of the final commit has not been run.
 - The ECO stage's flow constraints time `scan_en` to the gate clones' SCE pins (for the
   scan-mode hold repair), where sign-off's function mode holds it at 0; its own extraction
   therefore lists misses there that sign-off does not time in function.
