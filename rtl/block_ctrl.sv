@@ -69,6 +69,12 @@ module block_ctrl
   // A copy's share of a block fits 128 words of a cell bank only at two lanes
   localparam int CELL_SLOTS = LANES == 2 ? 4 : 2;
 
+  // Earliest push after a launch, the 256-QAM write time at 2.5 pairs a clock
+  // A 256-QAM block arrives in as many clocks as the lanes take to read it, so a push that
+  // came later than the pushes before it would delay every block after it. Every 256-QAM
+  // write that meets no read ends sooner than this.
+  localparam int PUSH_HOLD = 810;
+
   // Slot states
   typedef enum logic [1:0] {
     SLOT_FREE,
@@ -111,6 +117,9 @@ module block_ctrl
   logic        reading_slot;
   logic        reading_done;
   logic        writing_done;
+  logic        pushed;
+  logic        push_now;
+  logic [9:0]  hold_count;
   logic        path_busy;
   logic [1:0]  resolve;
 
@@ -455,7 +464,7 @@ module block_ctrl
         if (wr_done) begin
           writing_done <= 1'b1;
         end
-        if ((reading_done || rd_slot_done) && (writing_done || wr_done)) begin
+        if ((reading_done || rd_slot_done) && (pushed || push_now)) begin
           path_busy <= 1'b0;
         end
       end
@@ -643,12 +652,37 @@ module block_ctrl
     end
   end
 
-  // Push a written cell slot to the lanes
+  // Count the hold from the launch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= 10'd0;
+    end else if (clear) begin
+      hold_count <= 10'd0;
+    end else if (launch) begin
+      hold_count <= 10'(PUSH_HOLD);
+    end else if (hold_count != 10'd0) begin
+      hold_count <= hold_count - 10'd1;
+    end
+  end
+
+  // Push a written cell slot to the lanes once its hold has run out
+  // The path stays busy until the push, so the next launch cannot restart the hold early.
+  assign push_now = path_busy && !pushed && (writing_done || wr_done) && (hold_count == 10'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_push <= 1'b0;
+      pushed <= 1'b0;
+    end else if (clear) begin
+      out_push <= 1'b0;
+      pushed <= 1'b0;
     end else begin
-      out_push <= wr_done && path_busy && !writing_done && !clear;
+      out_push <= push_now;
+      if (launch) begin
+        pushed <= 1'b0;
+      end else if (push_now) begin
+        pushed <= 1'b1;
+      end
     end
   end
 
