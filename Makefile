@@ -7,6 +7,7 @@ include scripts/views.mk
 include scripts/wells.mk
 include scripts/writer_test.mk
 include scripts/lanes1.mk
+include scripts/write_time.mk
 
 PYTHON ?= python3
 FLOW_WORK = build/flow
