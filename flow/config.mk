@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = yacuiba_bicm
 export PLATFORM = ihp-sg13g2
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE ?= $(PROJECT_ROOT)/flow/constraints/flow.sdc
-export NUM_CORES = 6
+export NUM_CORES = 12
 
 # Macros
 export ADDITIONAL_LEFS = $(SRAM_ROOT)/lef/$(BIT_BANK).lef \
