@@ -320,8 +320,7 @@ in cycle t only if a request in cycle t can be served. These rules follow:
 
 In sustained traffic of one modulation, and at ``LANES`` = 2 in traffic that alternates
 256-QAM and QPSK blocks, the block delivers at least 995 cells per lane per 1000 clocks over the
-plan's rate window (Verification). A single block can still wait up to 23 clocks, with
-``fb_avail`` low meanwhile. You must sample it every clock.
+plan's rate window (Verification). You must still sample ``fb_avail`` in every clock.
 
 Lanes and flags
 ~~~~~~~~~~~~~~~

@@ -579,7 +579,7 @@ the lanes. The control sees none of these steps and tracks only busy or free.
    * - launch
      - The slot at ``cell_write_pointer`` becomes busy and goes to the pair writer as
        ``wr_cell_slot``. The pointer steps to the next slot.
-   * - ``wr_done``
+   * - push, at ``wr_done`` but no sooner than 810 clocks after the launch
      - The control pushes the slot to both lanes' slot queues and appends the block to its
        output queue.
    * - request for a block's last group taken
@@ -588,8 +588,8 @@ the lanes. The control sees none of these steps and tracks only busy or free.
      - Every slot is free and both pointers are at slot 0.
 
 The control launches the next block when its bit slot is complete and checked, its shift is
-ready, the slot at ``cell_write_pointer`` is free, and the row reader and the writer have
-finished the previous block. A request takes a block's last group when ``fb_req`` is high
+ready, the slot at ``cell_write_pointer`` is free, the row reader has finished the previous
+block, and the previous block has been pushed. A request takes a block's last group when ``fb_req`` is high
 with the control's registered last-group flag (``ready_flags.eob``) in the same clock. The
 ``fb_eob`` output follows six clocks later, too late to free the slot early. By then every lane has popped
 every pair of the block, so no read of it is left. Because a slot is freed only when its last
@@ -827,9 +827,21 @@ arrives, so pair 0 is written at the end of the block without a lost clock.
 The bit banks keep their two slots. The input takes 1013 clocks a block, which is no more than
 any block's read time, so on average the input never holds the output back. The writer needs
 the bits of block k+1 only when it has finished block k. They take the bit slot of block k-1,
-so they arrive within 1013 clocks of block k-1 leaving the row reader. The only wait this causes is after a 256-QAM block, whose
-810 clocks of writing are shorter than the 1013 of input, and it is counted below. A third bit
-slot would let the input run further ahead but would not shorten the writer's loop.
+so they arrive within 1013 clocks of block k-1 leaving the row reader. A third bit slot would
+let the input run further ahead but would not shorten the writer's loop.
+
+At 256-QAM the input and the lanes both take 1013 clocks a block, so the lanes can never make up
+for a block that reaches them late. The write time of a 256-QAM block depends on its P(r), and
+if each block were pushed at its ``wr_done``, every block written more slowly than all the
+blocks before it would make the lanes wait the difference. The control therefore pushes a block
+at ``wr_done`` but no sooner than 810 clocks after its launch, the 256-QAM write time at 2.5
+pairs a clock (``PUSH_HOLD``). A 256-QAM write that meets no read takes 669 to 762 clocks over
+every r from 0 to 1022, at every code rate and rotation (``make write-time``). In sustained
+256-QAM the launches follow the input 1013 clocks apart, each block is pushed exactly 810
+clocks after its launch, and its first group follows the last group of the block before
+without a wait. The writes of the other modulations take longer than 810 clocks, so the hold
+binds only on 256-QAM blocks. It delays the first block after an idle input by at most 141
+clocks, and because the path stays busy until the push, it can hold the next launch as long.
 
 Mixed modulations
 ~~~~~~~~~~~~~~~~~
@@ -876,14 +888,15 @@ The writer takes 810 clocks for A and 3240 for B at the specified 2.5 pairs a cl
 priority adds at most 254 clocks to each, and only while the writer is two blocks ahead. The
 bits of B(n+1) arrive about 1013 clocks after B(n) leaves the row reader, and the writer spends
 up to 810 + 254 = 1064 clocks on A(n+1) in that time. One pair of blocks therefore takes the
-writer at most 1064 + 3240 + 254 = 4558 clocks against the lanes' 5063. The writer gains at
+writer at most 1064 + 3240 + 254 = 4558 clocks against the lanes' 5063. The push hold holds
+the path only after an A write shorter than 810 clocks, so it does not raise this bound. The writer gains at
 least 505 clocks on every pair until a busy slot holds it, and from then on every block is
 complete before the lanes reach it. On the two-slot RTL the block-out cycles of run ``mixed``
 give about 2960 clocks for writing a QPSK block (2.74 pairs a clock), so the real margin is
 larger.
 
-Only the first QPSK block (block 1) waits, because nothing is ahead of it. It waits as long as
-before, 2229 clocks in run ``mixed``. Block 3 is the first one written ahead. Its bits arrive
+Only the first QPSK block (block 1) waits, because nothing is ahead of it. It waits 2123
+clocks in run ``mixed``. Block 3 is the first one written ahead. Its bits arrive
 once block 1 has been written, and at 2.5 pairs a clock with every stall counted it is complete
 about 500 clocks before the lanes finish block 2 (estimate). The bench's window starts at
 block 2.
@@ -895,7 +908,7 @@ as little as in runs of one modulation, where run ``modes`` reads 1000 at QPSK a
 for such losses.
 
 The bench's run ``mixed`` on the four-slot RTL reads ``mixed_rate_permille`` 999, against 723 on
-the two-slot RTL with the same twelve blocks. Block 1 waits 2229 clocks as before. From block 2
+the two-slot RTL with the same twelve blocks. Block 1 waits 2123 clocks. From block 2
 on, each block's first group follows the last group of the block before without a wait, so the
 window from block 2 to block 10 takes exactly 4 x 5063 = 20252 clocks.
 
@@ -1629,8 +1642,13 @@ halves of cell 0's pair reach their banks exactly once with their word, data and
 ``wr_done``, and that every block makes exactly its number of bank writes. It fails when no
 clock meets cell 0's pending pair at a held port, and each seed meets it 7 to 21 times.
 ``make writer-test-self-test`` shows the test failing, with the RTL's assertions off, when a
-held port marks cell 0's lower half written. The sign-off command checks the rest, from the testbench on
-RTL and netlist to timing, the power grid, DRC and LVS.
+held port marks cell 0's lower half written. ``make write-time`` sends every r from 0 to 1022
+on twelve channels, at every code rate and both rotations, as sustained 256-QAM at
+``LANES`` = 2 on the RTL. It fails when a write from ``wr_start`` to ``wr_done`` runs longer
+than ``PUSH_HOLD``, or when a block from block 2 on waits after the block before.
+``make write-time-self-test`` shows it failing with a hold of 600 clocks and with a limit of
+650. The sign-off command checks the rest, from the testbench on RTL and netlist to timing, the
+power grid, DRC and LVS.
 
 Cell slot cases
 ~~~~~~~~~~~~~~~

@@ -56,11 +56,6 @@ Every figure is from run r33 (commit f888cff's flow on the RTL of commit d922e71
 | Coverage | 90% of lines and branches | 99.52% of lines, 99.47% of branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants |
 
-Run r32, the same layout before the clock trim, passed sign-off too but read 0.626 ns of `clk`
-skew at the slow corner, from one SRAM BIST clock pin at 2.259 ns. Run r31, the last layout of
-the RTL before commit d922e71, missed setup by 0.027 ns on one endpoint (see
-runs/r27_r31_routed_clock_balance.rst).
-
 ## Status
 
 | Item | State |
@@ -142,10 +137,9 @@ found on the way.
   single-lane vectors.
 - Chained bench runs. Sign-off takes at most 12 bench runs, so the five port-fault tests run in
   turn behind `bad_headers` and `bist` in two of them. A test that stops its run leaves the
-  tests after it unrun: on the RTL before commit d922e71 sign-off showed only `one_beat_block`
-  and `bist_at_header` failing, while each test alone failed. `bist_status_end` sweeps 35
-  BISTs over five `pclk` phases and seven read gaps; on the old RTL 4 of them hit the window,
-  and on the mended RTL the test cannot show that it reaches one.
+  tests after it unrun, so `make bench-lanes1` runs each test alone. `bist_status_end` sweeps
+  35 BISTs over five `pclk` phases and seven read gaps, and cannot show that one of them
+  reaches the window in which STATUS is read as BIST ends.
 
 ## Using the repository
 
