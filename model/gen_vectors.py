@@ -358,6 +358,29 @@ def case_drop_count():
     return case
 
 
+def case_write_spread_index():
+    """Twelve 256-QAM blocks on one channel at full input rate, block 3 at index 304 of 1023."""
+    case = CaseBuilder(seed=1004)
+    case.mode(0, RATE_2_3, False, 1023, 1)
+    case.enable()
+    for index in (0, 0, 0, 304, 0, 0, 0, 0, 0, 0, 0, 0):
+        case.block(0, QAM256, index)
+    return case
+
+
+def case_write_spread_channels():
+    """Twelve 256-QAM blocks on four channels in turn, with shifts spread over the block."""
+    case = CaseBuilder(seed=1005)
+    modes = ((RATE_1_3, False, 832), (RATE_1_3, True, 94), (RATE_1_2, True, 962), (RATE_4_5, False, 344))
+    for channel, (code_rate, rotation, fec_blocks) in enumerate(modes):
+        case.mode(channel, code_rate, rotation, fec_blocks, 1)
+    case.enable()
+    indices = (0, 93, 961, 301, 304, 78, 0, 0, 800, 24, 960, 343)
+    for number, index in enumerate(indices):
+        case.block(number % len(modes), QAM256, index)
+    return case
+
+
 CASES = {
     "smoke": case_smoke,
     "workload_256qam": case_workload_256qam,
@@ -372,6 +395,8 @@ CASES = {
     "one_beat_block": case_one_beat_block,
     "bist_at_header": case_bist_at_header,
     "drop_count": case_drop_count,
+    "write_spread_index": case_write_spread_index,
+    "write_spread_channels": case_write_spread_channels,
 }
 
 # The bench run random loads the case of its +seed
@@ -479,6 +504,8 @@ SINGLE_LANE_CASES = {
     "one_beat_block": case_one_beat_block,
     "bist_at_header": case_bist_at_header,
     "drop_count": case_drop_count,
+    "write_spread_index": case_write_spread_index,
+    "write_spread_channels": case_write_spread_channels,
 }
 SINGLE_LANE_SEEDS = (2024,)
 for random_seed in SINGLE_LANE_SEEDS:
