@@ -31,6 +31,16 @@ module yacuiba_bicm_tb;
   localparam int CELL_SLOTS = LANES == 2 ? 4 : 2;
   localparam int MIXED_WAIT_LIMIT = 4;
 
+  // Rate window and wait limit of run write_spread, twelve 256-QAM blocks a case
+  // At two lanes the input is the limit, so a block is ready one write after its last beat and
+  // waits whenever its write takes longer than the block before took. A single block may wait up
+  // to 23 clocks there. At one lane the writer is a block ahead with 405 clocks in hand, so
+  // every block is held to the hand-over allowance of run mixed.
+  localparam int SPREAD_BLOCKS = 12;
+  localparam int SPREAD_FIRST = 2;
+  localparam int SPREAD_RATE_GOAL = 995;
+  localparam int SPREAD_WAIT_LIMIT = LANES == 2 ? 23 : MIXED_WAIT_LIMIT;
+
   // Vector folder of the lane count
   localparam string CASES_FOLDER = LANES == 2 ? "tests/cases" : "tests/cases/lanes1";
 
@@ -1341,6 +1351,67 @@ module yacuiba_bicm_tb;
       report_error($sformatf("mixed case block %0d waited %0d clocks after the block before, more than %0d with four cell slots",
                              worst_block, longest, MIXED_WAIT_LIMIT));
     end
+  endtask
+
+  // Sustained 256-QAM with a cell shift that changes from block to block
+  task automatic run_write_spread();
+    longint start_cycle;
+    start_cycle = cycle;
+    check_spread_case("write_spread_index");
+    check_spread_case("write_spread_channels");
+    if (test_index == 0) begin
+      $display("FIGURE cycles %0d", cycle - start_cycle);
+    end
+    finish_run();
+  endtask
+
+  // Run one case from reset and hold its rate and its waits from block 2 on
+  task automatic check_spread_case(input string name);
+    int last;
+    int permille;
+    longint longest;
+    begin_test("write_spread");
+    load_case(name);
+    start_case(1);
+    finish_case();
+    report_block_waits();
+
+    // Check that the case is the twelve 256-QAM blocks that the window needs
+    if (expected_blocks != SPREAD_BLOCKS) begin
+      report_error($sformatf("case %s has %0d blocks, not the %0d of the rate window", name, expected_blocks, SPREAD_BLOCKS));
+      return;
+    end
+    for (int b = 0; b < SPREAD_BLOCKS; b++) begin
+      if (good_modulation[b] != 2'd3) begin
+        report_error($sformatf("case %s block %0d is %s, not 256-QAM", name, b, modulation_name(good_modulation[b])));
+      end
+    end
+
+    // Measure the rate from the first group of block 2 to that of the last block
+    last = SPREAD_BLOCKS - 1;
+    permille = rate_permille(SPREAD_FIRST, last);
+    $display("%s window: blocks %0d to %0d, %0d cells from cycle %0d to cycle %0d, fb_avail low for %0d clocks", name,
+             SPREAD_FIRST, last - 1, sob_cells[last] - sob_cells[SPREAD_FIRST], sob_cycle[SPREAD_FIRST], sob_cycle[last],
+             sob_avail_low[last] - sob_avail_low[SPREAD_FIRST]);
+    $display("FIGURE %s_rate_permille %0d", name, permille);
+    if (permille < SPREAD_RATE_GOAL) begin
+      report_error($sformatf("case %s: rate %0d cells per lane per 1000 clocks from block %0d to block %0d, under %0d",
+                             name, permille, SPREAD_FIRST, last, SPREAD_RATE_GOAL));
+    end
+
+    // Check each wait after the last group of the block before
+    longest = 0;
+    for (int b = SPREAD_FIRST; b < SPREAD_BLOCKS; b++) begin
+      longint wait_clocks;
+      wait_clocks = sob_cycle[b] - eob_cycle[b - 1] - 1;
+      longest = wait_clocks > longest ? wait_clocks : longest;
+      if (wait_clocks > SPREAD_WAIT_LIMIT) begin
+        report_error($sformatf("case %s: block %0d waited %0d clocks after the last group of block %0d, more than %0d",
+                               name, b, wait_clocks, b - 1, SPREAD_WAIT_LIMIT));
+      end
+    end
+    $display("FIGURE %s_wait_max_clocks %0d", name, longest);
+    check_counters(expected_blocks, 0);
   endtask
 
   // Random modulations, rates, channels and TI settings back to back
@@ -2663,6 +2734,7 @@ module yacuiba_bicm_tb;
         "workload": run_workload();
         "modes": run_modes();
         "mixed": run_mixed();
+        "write_spread": run_write_spread();
         "random": run_random();
         "backpressure": run_backpressure();
         "bad_headers": run_bad_headers();
