@@ -59,7 +59,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,write_spread",
       "+test=modes",
       "+test=mixed",
       "+test=random +seed=5147",

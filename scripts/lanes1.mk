@@ -6,7 +6,7 @@ LANES1_CASES = tests/cases/lanes1
 LANES1_ROOT ?= $(CURDIR)
 LANES1_BINARY ?= $(LANES1_WORK)/obj/tb
 LANES1_RUNS ?= smoke modes random backpressure bist reset_core reset_apb reset_both shift \
-  one_beat_block bist_at_header bist_status_end bist_results_clear drop_count
+  one_beat_block bist_at_header bist_status_end bist_results_clear drop_count write_spread
 LANES1_SEED = 2024
 LANES1_TIMEOUT ?= 300
 LANES1_PERIOD_NS = 7.142
