@@ -4,7 +4,7 @@ PYTHON ?= python3
 LANES1_WORK ?= $(CURDIR)/build/lanes1
 LANES1_CASES = tests/cases/lanes1
 LANES1_ROOT ?= $(CURDIR)
-LANES1_BINARY ?= $(LANES1_WORK)/obj/tb
+LANES1_BINARY ?= $(LANES1_WORK)/obj/yacuiba_bicm_tb
 LANES1_RUNS ?= smoke modes random backpressure bist reset_core reset_apb reset_both shift \
   one_beat_block bist_at_header bist_status_end bist_results_clear drop_count write_spread
 LANES1_SEED = 2024
@@ -21,8 +21,11 @@ LANES1_MODELS = $(LANES1_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(LANES1_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(LANES1_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(LANES1_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Name the binary after the bench, since Verilator's makefile also searches the project's
+# root, where the tb/ folder would pass for a binary called tb that is up to date.
 VERILATOR_LANES1 = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
-  --top-module yacuiba_bicm_tb -DFUNCTIONAL -DBENCH_LANES=1 -o tb
+  --top-module yacuiba_bicm_tb -DFUNCTIONAL -DBENCH_LANES=1 -o yacuiba_bicm_tb
 
 .PHONY: bench-lanes1 bench-lanes1-self-test vectors-lanes1 lanes1-vectors-check lanes1-build lanes1-runs
 
