@@ -59,9 +59,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,write_spread",
+      "+test=workload",
       "+test=modes",
-      "+test=mixed",
+      "+test=mixed,write_spread",
       "+test=random +seed=5147",
       "+test=backpressure",
       "+test=bad_headers,one_beat_block,drop_count",

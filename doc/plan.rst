@@ -1520,7 +1520,8 @@ such a run leaves the tests after it unrun, so ``make bench-lanes1`` runs each t
    * - ``write_spread``
      - twelve 256-QAM blocks at full input rate whose cell shift changes from block to block,
        on one channel and then on four, each case with its rate over blocks 2 to 10 (at least
-       995) and its longest wait from block 2 on (at most 23 clocks, 4 at ``LANES`` = 1)
+       995) and its longest wait from block 2 on (none at ``LANES`` = 2, at most 4 clocks at
+       ``LANES`` = 1). It runs after ``mixed`` in one sign-off run.
    * - ``random``
      - ten blocks of random modulation, channel, code rate, rotation, N and T back to back,
        from the case of its ``+seed``, printing ``random_rate_permille``

@@ -32,14 +32,14 @@ module yacuiba_bicm_tb;
   localparam int MIXED_WAIT_LIMIT = 4;
 
   // Rate window and wait limit of run write_spread, twelve 256-QAM blocks a case
-  // At two lanes the input is the limit, so a block is ready one write after its last beat and
-  // waits whenever its write takes longer than the block before took. A single block may wait up
-  // to 23 clocks there. At one lane the writer is a block ahead with 405 clocks in hand, so
-  // every block is held to the hand-over allowance of run mixed.
+  // At two lanes the input and the lanes both take 1013 clocks a block, so a block that came
+  // late would delay every block after it, and the push hold must leave no wait from block 2
+  // on. At one lane the writer is a block ahead with 405 clocks in hand, so every block is held
+  // to the hand-over allowance of run mixed.
   localparam int SPREAD_BLOCKS = 12;
   localparam int SPREAD_FIRST = 2;
   localparam int SPREAD_RATE_GOAL = 995;
-  localparam int SPREAD_WAIT_LIMIT = LANES == 2 ? 23 : MIXED_WAIT_LIMIT;
+  localparam int SPREAD_WAIT_LIMIT = LANES == 2 ? 0 : MIXED_WAIT_LIMIT;
 
   // Vector folder of the lane count
   localparam string CASES_FOLDER = LANES == 2 ? "tests/cases" : "tests/cases/lanes1";
