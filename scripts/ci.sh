@@ -40,6 +40,7 @@ step model make model-test
 step function signoff_step build/ci/function.log signoff/yacuiba_bicm.toml -j 8 \
   --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step bench-lanes1 make bench-lanes1
+step write-time make write-time
 step flow make ci-flow
 step scan-sim make scan-sim RESULTS="$PWD/$results" SIM_ODB=3_5_place_dp.odb
 step scan-func-sim make scan-func-sim RESULTS="$PWD/$results" SIM_ODB=3_5_place_dp.odb
