@@ -236,6 +236,18 @@ slots with write-ahead, a later change of the architecture for mixed traffic.
        register but the twist bit, assertions ``whole_nibbles`` and ``mask_runs``, tb runs,
        coverage, mutants, ``make writer-test`` and ``make bench-lanes1``. The ``rtl`` check
        itself needs a new layout.
+   * - S-2
+     - Twelve 256-QAM blocks back to back on one channel at ``LANES`` = 2, index 0 but 304 in
+       block 3, gave 994 cells per lane per 1000 clocks from block 2 to block 11. Block 3's
+       write took 44 clocks longer than those before it, and the lanes waited that long,
+       because the input and the lanes both take 1013 clocks a block and the push came at
+       ``wr_done``.
+     - medium
+     - Fixed in the RTL. A block is pushed at ``wr_done`` but no sooner than 810 clocks after
+       its launch, and the path stays busy until the push. A 256-QAM write that meets no read
+       takes 669 to 762 clocks over every r.
+     - tb test ``write_spread`` (both cases fail on the RTL before the hold), ``make
+       write-time``, runs r34 and r35
 
 Mixed traffic (DR-5, R2-2) runs at one cell per lane per clock at ``LANES`` = 2. At ``LANES`` = 1 a change to a lower modulation still makes the output
 wait.

@@ -324,6 +324,24 @@ final report and sign-off side by side.
      - 0 (thirty iterations)
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 1,101,143 um2 (sign-off)
+   * - r34, r34_r35_push_hold.rst
+     - 78ff42a
+     - make signoff from a clean checkout of commit b429660 (flow on twelve threads)
+     - ECO extraction +0.018 ns, sign-off +0.018 ns (func)
+     - 0 (sign-off)
+     - +0.068 ns (sign-off)
+     - 0 (eight extra iterations)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 1,095,790 um2 (sign-off)
+   * - r35, r34_r35_push_hold.rst
+     - 78ff42a
+     - make signoff from a clean checkout of commit 0e8e86b; every database as run r34's
+     - ECO extraction +0.018 ns, sign-off +0.018 ns (func)
+     - 0 (sign-off)
+     - +0.068 ns (sign-off)
+     - 0 (eight extra iterations)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 1,095,790 um2 (sign-off)
    * - c1 to c3, clock_tree_trials.rst
      - bc19283
      - designed clock trunk on run r10's placement, tree and global route only
