@@ -98,6 +98,9 @@ found on the way.
   to 141 clocks. The write times were measured on the RTL only, and a change to the pair writer
   or the address generator needs the check again.
 - The clock trim pads a pin without its read registers. On run r35 it padded none.
+- No wait in sustained traffic of one modulation is shown over every r only at 256-QAM
+  (`make write-time`). At QPSK, 16-QAM and 64-QAM it rests on the plan's throughput analysis
+  and the bench's run `modes`, eight blocks of each with `fb_avail` low for 0 clocks.
 - The ECO stage's flow constraints time `scan_en` to the gate clones' SCE pins (for the
   scan-mode hold repair), where sign-off's function mode holds it at 0; its own extraction
   therefore lists misses there that sign-off does not time in function.
